@@ -1,0 +1,19 @@
+module dof_sram (
+  input  wire         clk,
+  input  wire         chip_enable,
+  input  wire         write_enable,
+  input  wire [7:0]   address,
+  input  wire [255:0] write_data,
+  output wire [255:0] read_data
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
