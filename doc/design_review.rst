@@ -1,0 +1,143 @@
+milkweed-dof design review
+==========================
+
+The plan was reviewed against the requirements before design work began. Each finding is a concrete
+case worked through the plan until it fails. R1 to R15 come from the review of the plan, and R16 to R18
+from a second review of the same plan. Bench runs are named by their ``test`` argument, flow runs by
+their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The kit's SRAM simulation model ORs each write into the stored word. Words left from the first
+       stripe are X and later rows drift towards ones, so no bit-exact run can pass.
+     - serious
+     - The bench and gate simulation use a model of the macro written from its Liberty description,
+       with a plain write and X on a read with the chip enable low.
+     - ``test=sram_rewrite``
+   * - R2
+     - The drain after the end of a stripe produced its lines without credits. With ``pix_out_ready``
+       low through the drain of a 256-column stripe, 992 pixels met a FIFO of a few tens. Credits taken
+       by overlap columns never returned.
+     - serious
+     - Credits are counted in output pixels. Every producing slot, input or drain, takes one, and
+       non-producing input pixels take none.
+     - ``test=drain``
+   * - R3
+     - A stripe of fewer than RMAX lines drained RMAX lines and gave up to three extra output lines.
+     - serious
+     - The drain is min(L, RMAX) lines, and the tap select replicates top and bottom rows at once.
+     - ``test=short_stripes``
+   * - R4
+     - One bin register served both passes, although in one slot the row pass needs the live row's bin
+       and the column pass the centre row's. An in-focus pixel beside background was blurred.
+     - serious
+     - Two bin paths, the input stage's bin delayed to the row window centre and the bin stored with
+       the centre row. A register stage after the color select lets the column coefficients load
+       first.
+     - ``test=bins_adjacent``
+   * - R5
+     - A compute reset of one copy held the bus valid low. The bus has no ready, so every beat during
+       the reset and its synchronizer delay was lost.
+     - serious
+     - The pass-through register has no reset, and each copy of the pair has its own compute reset.
+     - ``test=pair_reset`` (pair bench)
+   * - R6
+     - A commit held the request open for a whole stripe. A second commit or a ring reset could change
+       the crossing register while the compute side sampled it. A compute reset just after the
+       acknowledge had two outcomes.
+     - serious
+     - The compute side copies the set into a holding register at once and acknowledges. A later
+       commit waits with a pending bit. After a compute reset the compute side asks for the set and
+       keeps ``pix_in_ready`` low until it arrives.
+     - ``test=cdc_phases``, ``test=reset_min_length``
+   * - R7
+     - A ring node released from reset in mid-packet decoded the address byte as a header, and a write
+       landed on a register that was never named.
+     - serious
+     - After reset a node waits for ``ring_in_valid`` low. A packet cut short executes nothing and sets
+       a framing flag. After a compute reset the input drops pixels until the next start of stripe.
+     - ``test=ring_reset_bytes``, ``test=resets_traffic``
+   * - R8
+     - Settings applied between stripes changed in the middle of a frame, so two stripes of one frame
+       had different focus and the seam showed a step in blur.
+     - serious
+     - A start-of-frame marker, ``pix_in_sof``. A committed set becomes active only at a stripe that
+       carries it.
+     - ``test=commit_frame``
+   * - R9
+     - Banks of two columns of RMAX / 2 macros have no whole number of macros at RMAX = 3 or 5, and a
+       column of three macros fills the whole die height at RMAX = 5.
+     - serious
+     - Columns stay two macros high and their number follows RMAX. The floorplan script has the
+       outlines for 3, 4 and 5.
+     - [[FILL: floorplan run record]]
+   * - R10
+     - An output budget that leaves out the launching clock's 350 ps insertion makes every bus output
+       miss by about 25 ps.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so insertion is outside them.
+       Flat timing of the pair still checks the real path.
+     - [[FILL: pair flat timing run record]]
+   * - R11
+     - A line narrower than 2 x RMAX + 1 has no output column, so the stripe vanishes with its markers
+       and the consumer waits for its end.
+     - minor
+     - The minimum width is 2 x RMAX + 1. A narrower stripe is a protocol error with a stated outcome.
+     - ``test=protocol``
+   * - R12
+     - The bus sideband flip-flops, gated with the data, stay unknown after reset.
+     - minor
+     - Valid and sideband load every cycle. Only the data is gated.
+     - [[FILL: four-state reset simulation record]]
+   * - R13
+     - The flip-flop estimate of 6,000 was already reached by the named registers, before the sums and
+       the ring.
+     - minor
+     - The estimate is 7,000 to 7,500 flip-flops, with an outline of about 235 um and chains of about
+       440.
+     - [[FILL: trial synthesis run record]]
+   * - R14
+     - The half-cycle write path to the far bank had 0 to 50 ps of margin.
+     - minor
+     - Word and address are registered per bank on the rising edge in the channel and launched on the
+       falling edge there.
+     - [[FILL: placed timing run record]]
+   * - R15
+     - The pair's shared clock adds its own split to the macro's 350 ps insertion.
+     - minor
+     - The 350 ps and 80 ps apply from the macro's ``clk`` pin. The pair's split is balanced and
+       reported apart.
+     - [[FILL: pair clock latency run record]]
+   * - R16
+     - A compute reset during the third stripe of an eight-stripe frame left the received set in the
+       holding register, waiting for a ``pix_in_sof`` that never came, so stripes 4 to 8 ran with reset
+       settings.
+     - serious
+     - The answer to the request after a compute reset goes directly into the active set before
+       ``pix_in_ready`` rises. Later sets still wait for ``pix_in_sof``.
+     - ``test=resets_traffic``, ``test=cdc_phases``
+   * - R17
+     - With set A and then set B committed while ``rst_n`` was low, A arrived at once after release
+       and a first frame could start with it before B followed. A waiting commit also copied the
+       staged registers late and could mix a focus never committed with a committed strength.
+     - serious
+     - Each commit copies the staged set into a committed set of its own, and the newest commit wins.
+       After a compute reset ``pix_in_ready`` stays low until the answer with the newest committed set
+       is active.
+     - ``test=cdc_phases``, ``test=reset_min_length``
+   * - R18
+     - About 1,650 SRAM inputs are launched on the falling edge and captured on the next rising edge.
+       A ``clk`` high for 550 ps and low for 450 ps takes 50 ps from these paths, which timing with an
+       ideal clock cannot see, and corrupts stored rows.
+     - serious
+     - ``clk`` must be high and low for at least 475 ps each. The constraints add the 25 ps of duty
+       error to every half-cycle path, and the Liberty models carry the minimum pulse width.
+     - [[FILL: placed timing run record with the duty-cycle uncertainty]]

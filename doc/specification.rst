@@ -1,0 +1,396 @@
+milkweed-dof specification
+==========================
+
+Design
+------
+
+milkweed-dof is the depth-of-field filter of the camera ISP. It blurs every pixel with a disc whose
+radius follows the pixel's depth. The disc is approximated by the sum of two complex Gaussian-phasor
+kernels, each applied as a row pass and then a column pass and scaled to the radius of the pixel being
+computed. The block is hardened as one flat ASAP7 macro, ``milkweed_dof``, at 1.0 GHz in the SS corner
+(0.63 V, 100 C). The ISP abuts two copies in a row, one per camera pipe, and that pair,
+``milkweed_dof_pair``, is the second sign-off level.
+
+The macro also carries the ISP's 264-bit pixel bus from west to east through one register stage, and
+one node of the configuration ring, which runs on its own 100 MHz clock. Ports, registers and the
+outcome of every transfer are given in *milkweed-dof interface*. Sizes below are for the maximum
+radius ``RMAX`` = 4 unless stated.
+
+Data flow
+---------
+
+A frame arrives as stripes of up to 256 columns and any number of lines. Each stripe carries ``RMAX``
+overlap columns on each side, so an input line of W columns gives an output line of W - 2 x RMAX
+columns. The stripe's top and bottom rows are replicated for the column pass, so every input line gives
+one output line.
+
+The engine works on one color sample per cycle. A pixel occupies a slot of three cycles (red, green,
+blue), which gives one pixel in and one pixel out every three cycles, 333 Mpx/s at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Function
+   * - ``dof_input``
+     - Skid buffer on the pixel input, frame, stripe and line tracking, protocol checks, depth to
+       radius bin, the slot sequencer and the credit counter.
+   * - ``dof_hfilt``
+     - Window of 2 x RMAX + 1 pixels. Per color, symmetric pre-add of tap pairs, real and imaginary
+       products for both components, sums rounded to 16-bit intermediates.
+   * - ``dof_linebuf``
+     - 2 x RMAX SRAMs, each holding one row of 197-bit words. Each slot reads every SRAM and writes
+       the arriving row into the SRAM of the oldest row.
+   * - ``dof_vfilt``
+     - 2 x RMAX + 1 rows. Per color, symmetric complex pre-add, products with coefficients that hold
+       the recombination weights, and the sum of the real part only.
+   * - ``dof_output``
+     - Rounding and clamping to 10 bits, pixel assembly, output FIFO and credit return.
+   * - ``dof_passthru``
+     - One ``clk`` register stage for the 264-bit bus.
+   * - ``dof_ring``
+     - One ``ring_clk`` register stage on every ring signal, packet decode, configuration and status
+       registers.
+   * - ``dof_cfg_cdc``
+     - Four-phase handshake that carries the committed settings to ``clk`` and status back.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``dof_sram`` (one ``fakeram7_256x256``),
+``dof_clock_gate`` (an ICG cell whose SE pin takes ``scan_en``), ``dof_sync`` and ``dof_reset_sync``.
+The coefficient tables ``dof_coeff_h`` and ``dof_coeff_v`` are generated from the reference model.
+
+Row and column passes
+~~~~~~~~~~~~~~~~~~~~~
+
+The row pass shifts its window by one pixel for each accepted pixel. An accepted pixel at input column
+j >= 2 x RMAX completes the window centred at column j - RMAX, whose result is output column
+oc = j - 2 x RMAX. Input line i is written into SRAM (i mod 2 x RMAX) at address oc, and output line
+y = i - RMAX is produced while line i arrives. Lines 0 to RMAX - 1 produce nothing while they arrive.
+
+Output line y takes rows r(d) = min(max(y - RMAX + d, 0), L - 1) for d = 0 to 2 x RMAX, with d = RMAX
+the centre and L the stripe's line count. A tap whose row is the arriving line takes the live row from
+the row pass, and every other tap takes SRAM (r(d) mod 2 x RMAX). This select is fixed for a line. It
+performs the rotation of the stored rows and the replication of edge rows together, including stripes
+of fewer than 2 x RMAX + 1 lines. After the end of a stripe the engine drains min(L, RMAX) lines from
+the stored rows, with no live tap.
+
+Each pass uses the bin of its own centre pixel. The row pass takes the input stage's bin of column
+j - RMAX, delayed to the window centre. The column pass takes the bin stored with the centre row's
+word, which is never the live row because y < i. The two bins have separate tables and registers.
+
+Line buffer
+~~~~~~~~~~~
+
+Each slot reads all 2 x RMAX SRAMs at address oc and captures the words on the rising edge beside each
+macro. The SRAM model drives X when the macro is not selected, so the outputs are never used after the
+capture cycle. The arriving row is written into SRAM (i mod 2 x RMAX) after its read in the same slot,
+so the read returns row i - 2 x RMAX, which tap d = 0 still needs.
+
+Every SRAM input is launched by a falling-edge register in the bank's channel, which meets the macro's
+50 ps hold without hold buffers. The write word and address are first registered on the rising edge
+once per bank, so the half-cycle path stays inside the channel. The falling-edge word and address
+registers are shared by the bank's macros, and only the chip and write enables are per macro. The color
+select is made beside each macro after the capture, so each SRAM sends 69 bits (64 data and 5 bin) to
+the column pass. One register stage after the select, on every tap and on the live row, lets the
+column-pass coefficient register load before the red sample arrives.
+
+Bank 0 (west) holds SRAMs 0 to 2 x ceil(RMAX / 2) - 1 and bank 1 (east) the rest, which is 4 and 4 at
+RMAX = 4.
+
+Coefficient fan-out
+~~~~~~~~~~~~~~~~~~~
+
+Each bin selects a coefficient for every multiplier of its pass. Each bin is registered once per slot,
+each table output is registered per filter column a cycle ahead of use, and the table registers are
+clock-gated to load once per pixel. Both bin nets are high-fanout nets driven from registers that the
+flow can replicate. No multicycle exception is used.
+
+Flow control
+~~~~~~~~~~~~
+
+The output FIFO holds D pixels and a credit counter starts at D. Every slot that will produce an output
+pixel takes one credit when it is issued, and the sequencer waits while none is free. A producing slot
+is an input pixel at column j >= 2 x RMAX of line i >= RMAX, or a drain slot. A credit returns when the
+FIFO is read. The FIFO therefore never overflows, and ``pix_out_ready`` reaches only the FIFO's read
+side. ``pix_in_ready`` and ``pix_out_valid`` come from registers.
+
+Configuration
+~~~~~~~~~~~~~
+
+Settings (focus, strength and bypass) are written into staged registers over the ring and made current
+by a commit. The committed set crosses to ``clk`` under a four-phase handshake into a holding set,
+which becomes active at the next stripe that carries ``pix_in_sof``. After a compute reset the compute
+domain asks for the committed set and loads it directly into the active set before ``pix_in_ready``
+rises. The rules are given in *milkweed-dof interface*.
+
+Arithmetic
+----------
+
+The reference model (``model/dof_model.py``) defines every width and rounding, and the RTL matches it
+bit for bit. Arithmetic is two's complement. Every narrowing rounds half up, as
+(x + 2^(s-1)) >>> s with an arithmetic shift.
+
+Kernel
+~~~~~~
+
+Component c gives the one-dimensional kernel f_c(u) = exp(-a_c u^2) (cos(b_c u^2) + i sin(b_c u^2))
+for abs(u) <= 1, and the two-dimensional response is the sum over c of
+A_c Re(f_c(x) f_c(y)) + B_c Im(f_c(x) f_c(y)). The parameters are those of the table of component
+parameters for two components in O. Niemitalo, "Circularly symmetric convolution and lens blur".
+
+=========  ==========  ==========  ==========  ==========
+Component  a           b           A           B
+=========  ==========  ==========  ==========  ==========
+0          0.886528    5.268909    0.411259    -0.548794
+1          1.960518    1.558213    0.513282    4.561110
+=========  ==========  ==========  ==========  ==========
+
+For bin n the radius is n / 4 px, and tap k has u = k / radius, so bin n uses taps k <= n / 4. The taps
+of each bin are scaled so that the two-dimensional kernel sums to one. Bin 0 is the identity. Each
+coefficient is quantized as floor(value x 2^f + 0.5) with f fraction bits.
+
+The row coefficients are the complex taps. The column coefficients fold the recombination weights into
+the taps, so that only the real part is formed. Part 0, which multiplies the real intermediate, is
+A Re(t) + B Im(t), and part 1, which multiplies the imaginary intermediate, is B Re(t) - A Im(t).
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - pixel sample
+     - 10-bit unsigned, colors R (0), G (1), B (2)
+   * - depth, focus, strength
+     - 8-bit unsigned
+   * - row coefficient
+     - 12-bit signed, 10 fraction bits (values -223 to 1,065)
+   * - row pre-add
+     - p0 = x[c], pk = x[c - k] + x[c + k], 11-bit unsigned
+   * - row sum
+     - sum over k of h[k] pk, 22-bit signed (worst 1,089,495)
+   * - intermediate
+     - (sum + 32) >>> 6, 16-bit signed, 4 fraction bits
+   * - column coefficient
+     - 16-bit signed, 12 fraction bits (values -2,338 to 19,430)
+   * - column pre-add
+     - q0 = T[y], qk = T[y - k] + T[y + k], 17-bit signed
+   * - column sum
+     - sum over component, part and k of v q (4 x (RMAX + 1) products per color), 16 fraction bits,
+       carried as 32-bit signed
+   * - output sample
+     - clamp((sum + 2^15) >>> 16, 0, 1023)
+
+The intermediate word of one color is {c1_im, c1_re, c0_im, c0_re}, with c0_re in bits 15:0. A line
+buffer word is {bin[4:0], B[63:0], G[63:0], R[63:0]}, 197 bits, with R in bits 63:0. SRAM bits 255:197
+are written as zero.
+
+Headroom
+~~~~~~~~
+
+The largest row sum is 1,065 x 1,023 = 1,089,495, the centre tap of bin 1 on a full-scale pixel, and
+rounds to an intermediate of 17,023. The 16-bit intermediate holds 32,767, so the row pass never
+overflows, with a margin of almost one bit. The bound is taken over all bins, both components and both
+parts, with every pre-add at its extreme.
+
+The column sum is bounded without relying on the row-pass result. With every intermediate anywhere in
+-32,767 to 32,767, the sum of abs(v) abs(q) over all taps is at most 842,341,269 (bin 1), which is below
+2^30. A 31-bit signed sum suffices, and the column pass carries 32 bits. Bypass is exact. For a sample
+x, bin 0 gives an intermediate of exactly 16x and a column sum of exactly 2^16 x.
+
+Radius-bin map
+~~~~~~~~~~~~~~
+
+The radius bin is bin = min(4 x RMAX, (abs(depth - focus) x strength + 32) >> 6), or 0 when bypass is
+set. It is 5 bits wide, in quarter pixels, with 4 x RMAX + 1 = 17 bins at RMAX = 4. The product is at
+most 65,025, so the unclamped value is at most 1,016. A strength of 64 gives one quarter pixel per depth
+code. Reset settings (focus 0, strength 0, bypass 0) give bin 0 everywhere, and the output is then the
+input's centre columns.
+
+Sizes and margins
+-----------------
+
+SRAMs and bandwidth
+~~~~~~~~~~~~~~~~~~~
+
+The column pass needs 2 x RMAX + 1 rows, and one of them is the live row, so 2 x RMAX SRAMs suffice,
+eight at RMAX = 4. Each ``fakeram7_256x256`` holds 256 words of 256 bits, and a row uses at most
+256 - 2 x RMAX = 248 words of 197 bits.
+
+One access reads every SRAM, which returns 8 x 192 = 1,536 bits of intermediates plus 40 bits of bins.
+The color select beside each macro reduces this to 8 x 69 = 552 bits per cycle towards the column pass.
+Each macro sees at most two accesses per slot of three cycles. The falling-edge registers drive
+8 x (197 + 8 + 2) = 1,656 SRAM inputs.
+
+Output FIFO and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit is taken when a producing slot is issued and returns when its pixel leaves the FIFO. At full
+rate a slot is issued every three cycles. With R the credit round trip in cycles, from issue through
+the pipeline and the FIFO to the return of the credit, full rate needs D >= ceil(R / 3).
+
+[[FILL: pipeline latency, credit round trip and the resulting depth D, from the RTL]]
+
+Throughput
+~~~~~~~~~~
+
+A stripe of W columns and L lines takes W x L input slots and min(L, RMAX) x (W - 2 x RMAX) drain slots,
+three cycles each. The 1920 x 1080 depth-of-field plane of a 4K120 stream needs eight stripes (seven of
+248 output columns and one of 184), which is 1,984 x 1,080 + 4 x 1,920 = 2,150,400 slots per frame. At
+120 frames per second that is 258 million slots per second, 77% of the engine's 333 million.
+
+Floorplan
+---------
+
+The eight macros take 8 x 2,793 = 22,344 um2. About 50,000 cells with 7,000 to 7,500 flip-flops are
+estimated at 6,500 to 7,500 um2. At 54% starting utilization the core is about 55,000 um2, a square of
+about 235 um. The floorplan script derives the outline from the synthesized area.
+
+[[FILL: exact outline and utilization from the floorplan run]]
+
+SRAMs stand along the north edge in RMAX columns of two macros, each column 168 um high and 33.25 um
+wide. The macros' pins are on one long side, so columns pair up with their pins facing a shared
+vertical channel, the west column of each pair mirrored (MY). An odd column has a channel of its own.
+At RMAX = 4 there are two banks of two columns, one at each side of the die. The columns take 133 um of
+the width, and the channels and the central street share the rest. The falling-edge input registers,
+the read capture registers and the color selects sit in the channels.
+
+The central street between the banks holds the vertical filter and the pass-through register column.
+A south band of about 67 um holds the input stage and row pass (south-west), the output stage and FIFO
+(south, near the output pins) and the ring node. At RMAX = 5 the fifth column joins one bank and the
+square grows to about 255 um.
+
+Pins
+~~~~
+
+======  =====  ==============================================  =====================
+Edge    Pins   Ports                                           Layer
+======  =====  ==============================================  =====================
+West    273    ``bus_in_*`` (264), ``ring_in_*`` (9)           M6
+East    273    ``bus_out_*`` (264), ``ring_out_*`` (9)         M6
+South   119    clocks and resets (4), pixel input (44),        M5 or M7 (vertical)
+               pixel output (36), scan (35)
+North   0
+======  =====  ==============================================  =====================
+
+Every west pin has its east partner at the same offset on the same layer, so abutted copies connect
+with no wire between them. The bus and ring pins sit at the height of the banks. At the M6 pitch of
+64 nm the 273 pins need 17.5 um of the 168 um bank height. The bus runs on M6 over the banks, which
+block only M1 to M4, to the register column at mid-die. Its 273 wires use about 10% of the 2,625 M6
+tracks over the banks, and pin to register and register to pin are each about half the die width.
+
+Power
+~~~~~
+
+The standard-cell rows have M1 and M2 followpins, tied to a mesh on M8 and M9, with lower straps where
+the drop needs them. The supply pins are on the top straps. The macros' supply pins are M4 rails across
+their full width, tied to the mesh through straps over the macros. Each SRAM is counted at 3 mW
+(about 4.8 mA at 0.63 V, 38 mA for eight), and the standard cells at the power of the sustained
+workload's activity.
+
+The static IR drop limit of 3% per rail is shared between the levels: 2% inside the macro, measured from
+its supply pins, and 1% in the pair's grid. At 0.63 V the macro's share is 12.6 mV.
+
+Clocking
+--------
+
+=============  =========  ==============================================================
+Clock          Frequency  Use
+=============  =========  ==============================================================
+``clk``        1.0 GHz    compute pipeline, line buffer, pass-through, crossing's compute side
+``ring_clk``   100 MHz    ring node, registers, crossing's ring side, asynchronous to ``clk``
+scan shift     100 MHz    both clocks in mode ``shift``
+=============  =========  ==============================================================
+
+``clk`` enters at mid south and is distributed by a planned tree on the upper signal layers. Insertion
+delay is at most 350 ps and skew at most 80 ps over the macro's registers, measured from the macro's
+``clk`` pin. The pair's own clock split is balanced and reported apart. ``ring_clk`` also enters on the
+south edge and has its own tree.
+
+Duty cycle
+~~~~~~~~~~
+
+``clk`` must be high for at least 475 ps and low for at least 475 ps at the pin, a duty cycle between
+47.5% and 52.5%. The falling-edge SRAM input registers make two kinds of half-cycle path, rise to fall
+into them and fall to rise from them to the macros. The constraints add the 25 ps of allowed duty error
+to these paths as extra setup and hold uncertainty, so a half-cycle path has 500 - 30 - 25 = 445 ps for
+clock to output, wire and the SRAM's 50 ps setup. Distortion inside the tree is timed directly, because
+rise and fall arrivals are propagated apart. The Liberty models carry a minimum pulse width of 475 ps
+on ``clk``.
+
+Crossings
+~~~~~~~~~
+
+Every signal between ``clk`` and ``ring_clk`` is one of: the request, acknowledge, need and
+protocol-error level, each through a two-stage ``dof_sync``, or the 18-bit transfer register, which is
+held stable while the request is high. The transfer register is loaded one ``ring_clk`` period before
+the request rises. The crossing paths are bounded with ``set_max_delay`` at one ``clk`` period
+(1,000 ps), so the transfer bits settle long before the compute side copies them.
+
+Both resets are synchronized in their own domain for assertion and release, because ASAP7 scan
+flip-flops have no asynchronous reset. Clocks must run during reset.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Budget
+   * - Pass-through bus, pin to register and register to pin
+     - 500 ps outside, 470 ps inside after 30 ps uncertainty
+   * - Pixel streams
+     - 350 ps outside, 620 ps inside
+   * - Ring
+     - 4 ns outside, at 100 MHz
+   * - Setup and hold uncertainty
+     - 30 ps and 8 ps, hold met at SS and FF
+   * - Half-cycle paths on ``clk``
+     - a further 25 ps of setup and hold uncertainty for the duty cycle
+   * - Clock insertion and skew
+     - 350 ps and 80 ps from the macro's ``clk`` pin
+   * - SLVT share
+     - at most 35% of cells
+   * - Static IR drop
+     - 2% per rail inside the macro, 1% at the pair
+
+Port budgets count from the mean clock arrival at the port registers, so clock insertion is not part of
+them. The flat timing of the pair checks the real boundary paths, including insertion, at all three
+corners. The bus crossing cannot be pipelined, because the scaler's schedule counts on exactly one
+cycle per instance.
+
+Test
+----
+
+The design is full scan with 17 chains. Chains 0 to 15 hold the ``clk`` flip-flops, about 440 to 470
+each, and chain 16 holds the ``ring_clk`` flip-flops. No chain mixes clocks, and no chain ends on the
+first stage of a synchronizer. Falling-edge flip-flops stand ahead of rising-edge ones in their chains,
+so the chains need no lock-up latch. ``scan_in[k]`` and ``scan_out[k]`` are chain k. ``scan_en`` is
+distributed by a buffer tree and drives the SE pin of every clock gate, so gated registers shift. In
+mode ``shift`` both clocks run at 100 MHz.
+
+Sizing parameter
+----------------
+
+``RMAX`` sets the maximum radius in pixels. It is a parameter of every module, planned at 4 and allowed
+from 3 to 5. It sets the overlap columns (RMAX per side), the minimum stripe width (2 x RMAX + 1), the
+number of bins (4 x RMAX + 1), the SRAM count (2 x RMAX), the number of SRAM columns (RMAX), the drain
+length and the ID register. The throughput does not depend on it.
+
+RMAX is chosen by trial synthesis at RMAX = 3, 4 and 5, as the value whose cell count comes nearest
+the estimate of 50,000 cells.
+
+======  ====================  ======================
+RMAX    Cells                 Flip-flops
+======  ====================  ======================
+3       [[FILL: count]]       [[FILL: count]]
+4       [[FILL: count]]       [[FILL: count]]
+5       [[FILL: count]]       [[FILL: count]]
+======  ====================  ======================
+
+[[FILL: chosen RMAX and its run record]]
