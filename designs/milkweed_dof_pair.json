@@ -68,6 +68,7 @@
   "spec": "doc/specification.rst",
   "model": "model/dof_model.py",
   "macros": [
+    "milkweed_dof",
     "fakeram7_256x256"
   ],
   "platform": "asap7",

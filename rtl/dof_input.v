@@ -51,8 +51,9 @@ module dof_input #(
   localparam CREDIT_BITS = $clog2(CREDITS + 1);
   localparam COMMAND_BITS = 8 + 1 + SEL_BITS + 1 + 4 + 1;
 
-  // The slot command waits out the row pass (issue to R sample) so that it meets
-  // the R sample in the same cycle; this must match dof_hfilt.
+  // The slot command is delayed by the row pass latency, from issue to the R
+  // sample, so that both reach the line buffer in the same cycle. It changes
+  // with the pipeline of dof_hfilt.
   localparam SLOT_DELAY = 6;
 
   // settings

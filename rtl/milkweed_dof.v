@@ -44,10 +44,10 @@ module milkweed_dof #(
   output wire [16:0]  scan_out
 );
 
-  // A credit is taken when a slot issues and can be taken again 19 cycles later:
-  // 6 to the row pass result, 4 in the line buffer, 3 in the column pass, 2 to
-  // pix_out_valid, 2 for credit_return and the count. At one slot every 3 cycles
-  // that is 7 slots in flight.
+  // A credit taken when a slot issues is free again 19 cycles later at full rate:
+  // 6 to the R row sample, 4 in the line buffer, 3 in the column pass, 2 for G and
+  // B, 2 to pix_out_valid, 2 for credit_return and the count. One slot every 3
+  // cycles needs 7 credits, so the FIFO holds 7 pixels.
   localparam OUTPUT_DEPTH = 7;
 
   // scan chains are stitched after placement
