@@ -106,7 +106,8 @@ module dof_cfg_cdc (
       answered <= 1'b0;
   end
 
-  // no reset on the transfer register, so a ring reset never changes it under a request
+  // The transfer register has no reset and loads only at a launch, so it is stable
+  // whenever the compute side may copy it.
   always @(posedge ring_clk) begin
     if (launch) begin
       xfer_focus <= committed_focus;
@@ -135,7 +136,8 @@ module dof_cfg_cdc (
 
   assign commit_pending = dirty || launched || req || ack_sync;
 
-  // protocol errors seen on the ring clock; a level raised during a ring reset is not flagged
+  // The edge detector runs through ring resets, so an error level raised during one
+  // is not flagged afterwards.
   always @(posedge ring_clk)
     error_seen <= error_sync;
 
@@ -148,7 +150,9 @@ module dof_cfg_cdc (
       protocol_flag <= 1'b0;
   end
 
-  // compute side: copy under a stable request, then present it one cycle after cfg_new
+  // compute side: copy under an open request
+  // The copy registers may load in reset, but ack and cfg_new stay low there, so no
+  // transfer is accepted.
   wire copy = req_sync && !ack;
 
   always @(posedge clk) begin
@@ -167,6 +171,8 @@ module dof_cfg_cdc (
       cfg_new <= copy;
   end
 
+  // The outputs change one cycle after cfg_new, so a frame start in the cfg_new cycle
+  // still takes the previous set.
   always @(posedge clk) begin
     if (cfg_new) begin
       cfg_focus <= copy_focus;
@@ -186,7 +192,8 @@ module dof_cfg_cdc (
 
   assign cfg_answer = cfg_new && copy_answer && need;
 
-  // ask for the committed set once the handshake is quiet, so a request launched before the reset never counts as the answer
+  // Ask for the committed set only once the handshake is quiet, so a request launched
+  // before the reset is never taken as the answer.
   always @(posedge clk) begin
     if (rst)
       need <= 1'b0;
