@@ -1,0 +1,20 @@
+THREADS := 4
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# laypnr draws no pictures, and openroad reads its layouts only as DEF
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -gui -exit
+
+SIM := poppy sim
+VERILATOR := verilator --binary --timing -j $(THREADS)
+
+EQ := tools/eq.sh
+EQ_TOOL := eqcheck
+EQ_REF := gatesyn ref
+EQ_WALL_S := 3600
+
+# pinned for every tool that reads it
+export OMP_NUM_THREADS := $(THREADS)
