@@ -1,0 +1,133 @@
+# Sign-off names the mode in MODE (func or shift). The flow leaves it unset: it then times the
+# functional clocks with scan_en free, so that shift paths get their hold repair too.
+set mode flow
+if {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+
+# clocks
+if {$mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# clk may stay high or low for as little as 475 ps, so paths between its two edges (the SRAM
+# input registers) carry the 25 ps of duty-cycle error on top of the uncertainty.
+set_clock_uncertainty -setup 55 -rise_from clk -fall_to clk
+set_clock_uncertainty -setup 55 -fall_from clk -rise_to clk
+set_clock_uncertainty -hold 33 -rise_from clk -fall_to clk
+set_clock_uncertainty -hold 33 -fall_from clk -rise_to clk
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has one timing view for all corners, so its delays take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# scan enable
+if {$mode eq "func"} {
+    # Functional operation holds scan_en low.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Scan shift holds scan_en high; capture is timed in functional mode.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {$mode eq "shift"} {
+    set_load 10 [all_outputs]
+} else {
+    set_load 5 [get_ports {bus_out_* ring_out_*}]
+    set_load 10 [get_ports -filter "direction == output" {pix_* scan_out[*]}]
+}
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+set ring_budget 4000
+if {$mode eq "shift"} {
+    set bus_budget 4000
+    set pixel_budget 4000
+    set scan_budget 4000
+} else {
+    set bus_budget 500
+    set pixel_budget 350
+    set scan_budget 350
+}
+
+# pass-through bus
+set bus_inputs [get_ports {bus_in_data[*] bus_in_valid bus_in_side[*]}]
+set bus_outputs [get_ports {bus_out_data[*] bus_out_valid bus_out_side[*]}]
+set_input_delay {*}$compute -max $bus_budget $bus_inputs
+set_input_delay {*}$compute -min 0 $bus_inputs
+set_output_delay {*}$compute -max $bus_budget $bus_outputs
+set_output_delay {*}$compute -min 0 $bus_outputs
+
+# pixel input and output
+set pixel_inputs [get_ports -filter "direction == input" pix_*]
+set pixel_outputs [get_ports -filter "direction == output" pix_*]
+set_input_delay {*}$compute -max $pixel_budget $pixel_inputs
+set_input_delay {*}$compute -min 0 $pixel_inputs
+set_output_delay {*}$compute -max $pixel_budget $pixel_outputs
+set_output_delay {*}$compute -min 0 $pixel_outputs
+
+# configuration ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max $ring_budget $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max $ring_budget $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan, chains 0 to 15 on clk and chain 16 on ring_clk
+set compute_scan_inputs [get_ports scan_en]
+set compute_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend compute_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend compute_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$compute -max $scan_budget $compute_scan_inputs
+set_input_delay {*}$compute -min 0 $compute_scan_inputs
+set_output_delay {*}$compute -max $scan_budget $compute_scan_outputs
+set_output_delay {*}$compute -min 0 $compute_scan_outputs
+set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
+
+# asynchronous resets
+set_input_delay {*}$compute -max $pixel_budget [get_ports rst_n]
+set_input_delay {*}$compute -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max $ring_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+
+# Each reset is asynchronous and enters a synchronizer in its own domain, so it is bounded, not
+# timed to its clock. The bound leaves one compute-clock period from its pin to that synchronizer.
+set_max_delay [expr {$pixel_budget + 1000}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$ring_budget + 1000}] -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clk and ring_clk crossings
+# The configuration set and status cross under a four-phase handshake with two-stage synchronizers,
+# so no period applies between the clocks. Each crossing is held to one compute-clock period, which
+# settles the data before its synchronized request or acknowledge is seen.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
