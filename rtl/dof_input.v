@@ -1,5 +1,5 @@
 module dof_input #(
-  parameter RMAX = 4,
+  parameter RMAX = 5,
   parameter CREDITS = 8
 ) (
   input  wire                        clk,
@@ -54,7 +54,7 @@ module dof_input #(
   // The slot command is delayed by the row pass latency, from issue to the R
   // sample, so that both reach the line buffer in the same cycle. It changes
   // with the pipeline of dof_hfilt.
-  localparam SLOT_DELAY = 6;
+  localparam SLOT_DELAY = 7;
 
   // settings
   reg  [7:0]             active_focus;
@@ -65,6 +65,7 @@ module dof_input #(
 
   // skid register
   reg                    skid_full;
+  reg                    skid_select;
   reg  [9:0]             skid_r;
   reg  [9:0]             skid_g;
   reg  [9:0]             skid_b;
@@ -107,8 +108,9 @@ module dof_input #(
 
   // bin
   reg  [7:0]             distance;
-  reg  [7:0]             product_low;
-  reg  [11:0]            product_high;
+  reg  [9:0]             partial [0:3];
+  reg  [7:0]             pair_low;
+  reg  [11:0]            pair_high;
   reg  [10:0]            product;
   reg  [4:0]             bin_chain [0:RMAX-1];
 
@@ -236,6 +238,16 @@ module dof_input #(
       skid_full <= 1'b0;
   end
 
+  // a copy of skid_full steers the command and tap-select multiplexers, off the issue logic
+  always @(posedge clk) begin
+    if (rst)
+      skid_select <= 1'b0;
+    else if (accept)
+      skid_select <= 1'b1;
+    else if (skid_release)
+      skid_select <= 1'b0;
+  end
+
   // ready stays low for two cycles after each accept, which keeps pixels a slot apart
   always @(posedge clk) begin
     if (rst)
@@ -340,9 +352,9 @@ module dof_input #(
   end
 
   // tap select of the line whose first slot issues
-  wire [SEL_BITS-1:0] tap_ptr = skid_full ? class_wsel : line_ptr;
-  wire [SEEN_BITS-1:0] tap_seen = skid_full ? class_seen : line_seen;
-  wire [PAST_BITS-1:0] tap_past = skid_full ? {PAST_BITS{1'b0}} : line_past;
+  wire [SEL_BITS-1:0] tap_ptr = skid_select ? class_wsel : line_ptr;
+  wire [SEEN_BITS-1:0] tap_seen = skid_select ? class_seen : line_seen;
+  wire [PAST_BITS-1:0] tap_past = skid_select ? {PAST_BITS{1'b0}} : line_past;
 
   genvar d;
   generate
@@ -382,7 +394,7 @@ module dof_input #(
   end
 
   always @(posedge clk) begin
-    command[0] <= skid_full ? pixel_command : drain_command;
+    command[0] <= skid_select ? pixel_command : drain_command;
     for (k = 1; k < SLOT_DELAY; k = k + 1)
       command[k] <= command[k-1];
   end
@@ -417,8 +429,8 @@ module dof_input #(
 
   // depth to radius bin
   wire [7:0] depth_gap = (skid_depth >= active_focus) ? skid_depth - active_focus : active_focus - skid_depth;
-  wire [11:0] low_full = distance * active_strength[3:0];
-  wire [11:0] product_sum = product_low + product_high;
+  wire [11:0] pair_sum = partial[0] + {partial[1], 2'b00};
+  wire [11:0] product_sum = pair_low + pair_high;
   wire [9:0] scaled = product[10:1] + product[0];
   wire [4:0] bin_new = (scaled > MAX_BIN) ? MAX_BIN : scaled[4:0];
 
@@ -427,22 +439,30 @@ module dof_input #(
       distance <= active_bypass ? 8'd0 : depth_gap;
   end
 
-  // The product takes two cycles, well before the next issue reads it. Only its
-  // bits 15:5 are kept, which the rounding at bit 6 needs.
+  // The product is formed from four partial products of two strength bits each, added in
+  // pairs and then in full, a step per cycle. Its bin is ready four cycles after the issue, when
+  // the next pixel shifts the chain at the earliest. Only bits 15:5 of the product are kept,
+  // which the rounding at bit 6 needs.
   always @(posedge clk) begin
     if (pixel_valid) begin
-      product_low <= low_full[11:4];
-      product_high <= distance * active_strength[7:4];
+      for (k = 0; k < 4; k = k + 1)
+        partial[k] <= distance * active_strength[2*k +: 2];
     end
+  end
+
+  always @(posedge clk) begin
+    pair_low <= pair_sum[11:4];
+    pair_high <= partial[2] + {partial[3], 2'b00};
   end
 
   always @(posedge clk) begin
     product <= product_sum[11:1];
   end
 
-  // bin_chain[n] holds the bin of the pixel issued n+1 pixels before the newest
+  // bin_chain[n] holds the bin of the pixel issued n+1 pixels before the newest. It shifts a
+  // cycle after the issue, which keeps its enable off the issue logic.
   always @(posedge clk) begin
-    if (pixel_issue) begin
+    if (pixel_valid) begin
       bin_chain[0] <= bin_new;
       for (k = 1; k < RMAX; k = k + 1)
         bin_chain[k] <= bin_chain[k-1];

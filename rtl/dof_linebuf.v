@@ -1,5 +1,5 @@
 module dof_linebuf #(
-  parameter RMAX = 4
+  parameter RMAX = 5
 ) (
   input  wire                        clk,
   input  wire                        rst,

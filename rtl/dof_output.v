@@ -1,6 +1,5 @@
 module dof_output #(
-  parameter RMAX = 4,
-  parameter DEPTH = 8
+  parameter DEPTH = 9
 ) (
   input  wire        clk,
   input  wire        rst,
@@ -23,7 +22,8 @@ module dof_output #(
   output reg         credit_return
 );
 
-  // the output register is the last entry of the FIFO
+  // The output register is the last entry of the FIFO. The store ahead of it must hold a power
+  // of two entries, so that the pointers wrap by themselves and never address past the array.
   localparam STORE = DEPTH - 1;
   localparam POINTER_BITS = $clog2(STORE);
   localparam COUNT_BITS = $clog2(DEPTH);
@@ -56,8 +56,11 @@ module dof_output #(
   reg [POINTER_BITS-1:0] read_ptr;
   reg [COUNT_BITS-1:0] store_count;
 
+  // The output register loads only while it is empty, so that pix_out_ready drives no more
+  // than the valid flag and the credit return. A pixel then leaves at most every second cycle,
+  // faster than they arrive.
   wire pop = pix_out_valid & pix_out_ready;
-  wire store_read = (!pix_out_valid | pop) & (store_count != 0);
+  wire store_read = !pix_out_valid & (store_count != 0);
   wire [ENTRY_BITS-1:0] head = entry[read_ptr];
 
   always @(posedge clk) begin
@@ -73,9 +76,9 @@ module dof_output #(
     end
     else begin
       if (write)
-        write_ptr <= (write_ptr == STORE - 1) ? {POINTER_BITS{1'b0}} : write_ptr + 1'b1;
+        write_ptr <= write_ptr + 1'b1;
       if (store_read)
-        read_ptr <= (read_ptr == STORE - 1) ? {POINTER_BITS{1'b0}} : read_ptr + 1'b1;
+        read_ptr <= read_ptr + 1'b1;
       if (write & !store_read)
         store_count <= store_count + 1'b1;
       else if (store_read & !write)

@@ -1,5 +1,5 @@
 module dof_ring #(
-  parameter RMAX = 4
+  parameter RMAX = 5
 ) (
   input  wire       ring_clk,
   input  wire       ring_rst,

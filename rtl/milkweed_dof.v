@@ -1,5 +1,5 @@
 module milkweed_dof #(
-  parameter RMAX = 4
+  parameter RMAX = 5
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -44,11 +44,12 @@ module milkweed_dof #(
   output wire [16:0]  scan_out
 );
 
-  // A credit taken when a slot issues is free again 19 cycles later at full rate:
-  // 6 to the R row sample, 4 in the line buffer, 3 in the column pass, 2 for G and
+  // A credit taken when a slot issues is free again 22 cycles later at full rate:
+  // 7 to the R row sample, 4 in the line buffer, 5 in the column pass, 2 for G and
   // B, 2 to pix_out_valid, 2 for credit_return and the count. One slot every 3
-  // cycles needs 7 credits, so the FIFO holds 7 pixels.
-  localparam OUTPUT_DEPTH = 7;
+  // cycles needs 8 credits. The FIFO holds 9 pixels, 8 in its store, whose depth must
+  // be a power of two, and 1 in the output register.
+  localparam OUTPUT_DEPTH = 9;
 
   // scan chains are stitched after placement
   assign scan_out = 17'd0;
@@ -259,7 +260,6 @@ module milkweed_dof #(
 
   // output stage
   dof_output #(
-    .RMAX  (RMAX),
     .DEPTH (OUTPUT_DEPTH)
   ) u_output (
     .clk           (clk),

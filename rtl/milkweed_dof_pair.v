@@ -1,6 +1,4 @@
-module milkweed_dof_pair #(
-  parameter RMAX = 4
-) (
+module milkweed_dof_pair (
   input  wire         clk,
   input  wire         p0_rst_n,
   input  wire         p1_rst_n,
@@ -68,9 +66,7 @@ module milkweed_dof_pair #(
   wire [7:0]   link_ring_data;
 
   // west copy
-  milkweed_dof #(
-    .RMAX (RMAX)
-  ) u_pipe0 (
+  milkweed_dof u_pipe0 (
     .clk            (clk),
     .rst_n          (p0_rst_n),
     .ring_clk       (ring_clk),
@@ -110,9 +106,7 @@ module milkweed_dof_pair #(
   );
 
   // east copy
-  milkweed_dof #(
-    .RMAX (RMAX)
-  ) u_pipe1 (
+  milkweed_dof u_pipe1 (
     .clk            (clk),
     .rst_n          (p1_rst_n),
     .ring_clk       (ring_clk),
