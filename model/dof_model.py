@@ -18,7 +18,7 @@ COMPONENTS = (
     (1.960518, 1.558213, 0.513282, 4.561110),
 )
 
-RMAX_DEFAULT = 4
+RMAX_DEFAULT = 5
 
 # depth to radius bin
 FOCUS_BITS = 8

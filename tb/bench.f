@@ -14,4 +14,5 @@ rtl/dof_ring.v
 rtl/dof_cfg_cdc.v
 rtl/milkweed_dof.v
 tb/models/fakeram7_256x256.v
+tb/models/ICGx1_ASAP7_75t_L.v
 tb/milkweed_dof_tb.sv

@@ -2,7 +2,7 @@
 
 module milkweed_dof_pair_tb;
 
-  localparam int RMAX = 4;
+  localparam int RMAX = 5;
   localparam int IN_DEPTH = 4096;
   localparam int EXP_DEPTH = 4096;
   localparam int RECORD_COUNT = 64;
@@ -13,9 +13,9 @@ module milkweed_dof_pair_tb;
   localparam int STALLS_A = 2;
   localparam int STALLS_B = 3;
   localparam int DRAIN_B = 9;
-  localparam int FRAME1_1 = 21;
-  localparam int FRAME2_1 = 25;
-  localparam int FRAME2_2 = 26;
+  localparam int FRAME1_1 = 12;
+  localparam int FRAME2_1 = 16;
+  localparam int FRAME2_2 = 17;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -390,6 +390,16 @@ module milkweed_dof_pair_tb;
       fail($sformatf("node %0d register %h reads %h, expected %h", hop, address, ring_read_data, value));
   endtask
 
+  // the vectors are for one RMAX, which the ID register of each node must report
+  task automatic check_identity(logic [3:0] hop);
+    ring_expect(hop, REG_ID, 8'h00, 8'h00);
+    if (ring_read_data !== ID_VALUE) begin
+      fail($sformatf("node %0d ID register reads %h, expected %h: the design has RMAX %0d, the vectors %0d", hop,
+                     ring_read_data, ID_VALUE, ring_read_data[3:0], RMAX));
+      finish_run();
+    end
+  endtask
+
   task automatic configure(logic [3:0] hop, int rec);
     ring_write(hop, REG_FOCUS, stripe_table[rec][79:72]);
     ring_write(hop, REG_STRENGTH, stripe_table[rec][87:80]);
@@ -488,8 +498,8 @@ module milkweed_dof_pair_tb;
     ring_model_on = 1'b1;
 
     // both nodes
-    ring_expect(4'd1, REG_ID, ID_VALUE);
-    ring_expect(4'd2, REG_ID, ID_VALUE);
+    check_identity(4'd1);
+    check_identity(4'd2);
     ring_write(4'd1, REG_FOCUS, 8'h5a);
     ring_write(4'd2, REG_FOCUS, 8'ha5);
     ring_write(4'd3, REG_FOCUS, 8'h11);

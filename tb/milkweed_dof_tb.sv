@@ -2,7 +2,7 @@
 
 module milkweed_dof_tb;
 
-  localparam int RMAX = 4;
+  localparam int RMAX = 5;
   localparam int MIN_WIDTH = 2 * RMAX + 1;
   localparam int IN_DEPTH = 16384;
   localparam int EXP_DEPTH = 8192;
@@ -21,31 +21,31 @@ module milkweed_dof_tb;
   localparam int STALLS_F = 7;
   localparam int DRAIN_A = 8;
   localparam int DRAIN_B = 9;
-  localparam int LINES_1 = 10;
-  localparam int BINS_A = 19;
-  localparam int BINS_B = 20;
-  localparam int FRAME1_1 = 21;
-  localparam int FRAME2_1 = 25;
-  localparam int FRAME2_2 = 26;
-  localparam int FRAME3_1 = 27;
-  localparam int NARROW_8 = 28;
-  localparam int NARROW_9 = 29;
-  localparam int MARKS = 30;
-  localparam int FULL_WIDTH = 31;
-  localparam int NARROW_8_EOS = 32;
-  localparam int RESET_1 = 33;
-  localparam int CASE2_B = 37;
-  localparam int RING_RESET = 38;
-  localparam int RING_AFTER = 39;
-  localparam int BOTH_RESET = 40;
-  localparam int SWEEP_S1 = 41;
-  localparam int SWEEP_S2 = 42;
-  localparam int SWEEP_S3 = 43;
-  localparam int SWEEP_RESET = 44;
-  localparam int SWEEP_S5 = 45;
-  localparam int CASE2_B2 = 46;
-  localparam int CASE2_C = 47;
-  localparam int MARKS_B = 48;
+  localparam int BINS_A = 10;
+  localparam int BINS_B = 11;
+  localparam int FRAME1_1 = 12;
+  localparam int FRAME2_1 = 16;
+  localparam int FRAME2_2 = 17;
+  localparam int FRAME3_1 = 18;
+  localparam int NARROW = 19;
+  localparam int MINIMUM = 20;
+  localparam int MARKS = 21;
+  localparam int FULL_WIDTH = 22;
+  localparam int NARROW_EOS = 23;
+  localparam int RESET_1 = 24;
+  localparam int CASE2_B = 28;
+  localparam int RING_RESET = 29;
+  localparam int RING_AFTER = 30;
+  localparam int BOTH_RESET = 31;
+  localparam int SWEEP_S1 = 32;
+  localparam int SWEEP_S2 = 33;
+  localparam int SWEEP_S3 = 34;
+  localparam int SWEEP_RESET = 35;
+  localparam int SWEEP_S5 = 36;
+  localparam int CASE2_B2 = 37;
+  localparam int CASE2_C = 38;
+  localparam int MARKS_B = 39;
+  localparam int LINES_1 = 40;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -569,6 +569,17 @@ module milkweed_dof_tb;
                      status));
   endtask
 
+  // the vectors are for one RMAX, which the ID register must report
+  task automatic check_identity();
+    logic [7:0] id;
+    ring_read(REG_ID, id);
+    if (id !== ID_VALUE) begin
+      fail($sformatf("ID register reads %h, expected %h: the design has RMAX %0d, the bench and its vectors %0d",
+                     id, ID_VALUE, id[3:0], RMAX));
+      finish_run();
+    end
+  endtask
+
   task automatic clear_flags();
     ring_write(REG_STATUS, 8'h06);
     expect_flag(1, 1'b0);
@@ -924,20 +935,26 @@ module milkweed_dof_tb;
   endtask
 
   task automatic run_protocol();
-    configure(NARROW_9);
+    configure(MINIMUM);
 
     // width 2 x RMAX gives no output and the rest of the stripe is dropped
-    send_stripe(NARROW_8, 1'b1);
+    send_stripe(NARROW, 1'b1);
     protocol_error_seen();
-    stripe(NARROW_9, 1'b1);
+    stripe(MINIMUM, 1'b1);
     wait_idle();
     ring_idle(10);
     expect_flag(1, 1'b0);
 
     // a short first line that also ends the stripe, then loose pixels
-    send_stripe(NARROW_8_EOS, 1'b0);
+    send_stripe(NARROW_EOS, 1'b0);
     protocol_error_seen();
     send_loose(MARKS, 5);
+    protocol_error_seen();
+
+    // pixels between stripes at full rate, right after a drain, leave no trace in the next stripe
+    stripe(MINIMUM, 1'b0);
+    send_loose(BINS_A, 2 * RMAX + 1);
+    stripe(MINIMUM, 1'b0);
     protocol_error_seen();
 
     // sof without sos, outside and inside a stripe
@@ -1083,6 +1100,27 @@ module milkweed_dof_tb;
     commit();
     wait_commit_done();
     stripe(CASE2_C, 1'b1);
+    wait_idle();
+
+    // a ring reset during a compute reset loses the transfer and the commit waiting behind it
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_active = 1'b1;
+    compute_reset_settle(1'b0);
+    stage(STALLS_D);
+    commit();
+    stage(CASE2_B);
+    commit();
+    expect_flag(0, 1'b1);
+    ring_reset();
+    ring_rearm();
+    expect_flag(0, 1'b0);
+    ring_idle(20);
+    expect_flag(0, 1'b0);
+    ring_expect(REG_FOCUS, 8'h00);
+    @(negedge clk);
+    compute_reset_release();
+    stripe(BOTH_RESET, 1'b0);
     wait_idle();
 
     // both resets together in mid-traffic bring back the reset set
@@ -1234,7 +1272,7 @@ module milkweed_dof_tb;
     end
     ring_idle(10);
     clear_flags();
-    stripe(SWEEP_S5 - 4, 1'b0);
+    stripe(SWEEP_S1, 1'b0);
     wait_idle();
     $display("stripes with a choice of sets matched the first, second and third %0d, %0d and %0d times",
              group_matches[0], group_matches[1], group_matches[2]);
@@ -1374,6 +1412,7 @@ module milkweed_dof_tb;
     repeat (3) @(negedge ring_clk);
     both_resets();
     ring_rearm();
+    check_identity();
     wait_in_ready();
 
     case (test_name)

@@ -14,5 +14,6 @@ rtl/dof_ring.v
 rtl/dof_cfg_cdc.v
 rtl/milkweed_dof.v
 tb/models/fakeram7_256x256.v
+tb/models/ICGx1_ASAP7_75t_L.v
 rtl/milkweed_dof_pair.v
 tb/milkweed_dof_pair_tb.sv
