@@ -4,7 +4,9 @@ milkweed-dof design review
 The plan was reviewed against the requirements before design work began. Each finding is a concrete
 case worked through the plan until it fails. R1 to R15 come from the review of the plan, and R16 to R18
 from a second review of the same plan. Bench runs are named by their ``test`` argument, flow runs by
-their record in runs/.
+their record in runs/, and the project's own checks by their make target. ``make pair-timing``,
+``make xprop`` and ``make clock-tree`` have run on stand-in layouts only so far, not on the signed-off
+design.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,8 @@ their record in runs/.
      - serious
      - The bench and gate simulation use a model of the macro written from its Liberty description,
        with a plain write and X on a read with the chip enable low.
-     - ``test=sram_rewrite``
+     - ``test=workload`` (two full-width stripes of ten lines write every used word of all ten SRAMs
+       with different data, and the second stripe is checked)
    * - R2
      - The drain after the end of a stripe produced its lines without credits. With ``pix_out_ready``
        low through the drain of a 256-column stripe, 992 pixels met a FIFO of a few tens. Credits taken
@@ -34,7 +37,7 @@ their record in runs/.
      - A stripe of fewer than RMAX lines drained RMAX lines and gave up to three extra output lines.
      - serious
      - The drain is min(L, RMAX) lines, and the tap select replicates top and bottom rows at once.
-     - ``test=short_stripes``
+     - ``test=lines`` (stripes of 1 to 2 x RMAX + 1 lines)
    * - R4
      - One bin register served both passes, although in one slot the row pass needs the live row's bin
        and the column pass the centre row's. An in-focus pixel beside background was blurred.
@@ -42,13 +45,13 @@ their record in runs/.
      - Two bin paths, the input stage's bin delayed to the row window centre and the bin stored with
        the centre row. A register stage after the color select lets the column coefficients load
        first.
-     - ``test=bins_adjacent``
+     - ``test=bins``
    * - R5
      - A compute reset of one copy held the bus valid low. The bus has no ready, so every beat during
        the reset and its synchronizer delay was lost.
      - serious
      - The pass-through register has no reset, and each copy of the pair has its own compute reset.
-     - ``test=pair_reset`` (pair bench)
+     - ``test=west_reset`` (pair bench)
    * - R6
      - A commit held the request open for a whole stripe. A second commit or a ring reset could change
        the crossing register while the compute side sampled it. A compute reset just after the
@@ -57,14 +60,14 @@ their record in runs/.
      - The compute side copies the set into a holding register at once and acknowledges. A later
        commit waits with a pending bit. After a compute reset the compute side asks for the set and
        keeps ``pix_in_ready`` low until it arrives.
-     - ``test=cdc_phases``, ``test=reset_min_length``
+     - ``test=resets``, ``test=reset_sweep``
    * - R7
      - A ring node released from reset in mid-packet decoded the address byte as a header, and a write
        landed on a register that was never named.
      - serious
      - After reset a node waits for ``ring_in_valid`` low. A packet cut short executes nothing and sets
        a framing flag. After a compute reset the input drops pixels until the next start of stripe.
-     - ``test=ring_reset_bytes``, ``test=resets_traffic``
+     - ``test=resets``
    * - R8
      - Settings applied between stripes changed in the middle of a frame, so two stripes of one frame
        had different focus and the seam showed a step in blur.
@@ -78,14 +81,14 @@ their record in runs/.
      - serious
      - Columns stay two macros high and their number follows RMAX. The floorplan script has the
        outlines for 3, 4 and 5.
-     - [[FILL: floorplan run record]]
+     - *Placement at RMAX 5*
    * - R10
      - An output budget that leaves out the launching clock's 350 ps insertion makes every bus output
        miss by about 25 ps.
      - not a fault
      - Port budgets count from the mean clock arrival at the registers, so insertion is outside them.
        Flat timing of the pair still checks the real path.
-     - [[FILL: pair flat timing run record]]
+     - ``make pair-timing``
    * - R11
      - A line narrower than 2 x RMAX + 1 has no output column, so the stripe vanishes with its markers
        and the consumer waits for its end.
@@ -96,26 +99,27 @@ their record in runs/.
      - The bus sideband flip-flops, gated with the data, stay unknown after reset.
      - minor
      - Valid and sideband load every cycle. Only the data is gated.
-     - [[FILL: four-state reset simulation record]]
+     - ``make xprop``
    * - R13
      - The flip-flop estimate of 6,000 was already reached by the named registers, before the sums and
        the ring.
      - minor
      - The estimate is 7,000 to 7,500 flip-flops, with an outline of about 235 um and chains of about
        440.
-     - [[FILL: trial synthesis run record]]
+     - *Trial synthesis at RMAX 3, 4 and 5* (7,327 flip-flops at RMAX 4, 8,520 at RMAX 5). The
+       re-pipelined netlist has 9,224, and its chains hold 570 or 571.
    * - R14
      - The half-cycle write path to the far bank had 0 to 50 ps of margin.
      - minor
      - Word and address are registered per bank on the rising edge in the channel and launched on the
        falling edge there.
-     - [[FILL: placed timing run record]]
+     - *Placement at RMAX 4* (+107.1 ps into the SRAMs), *Placement at RMAX 5* (+66.9 ps)
    * - R15
      - The pair's shared clock adds its own split to the macro's 350 ps insertion.
      - minor
      - The 350 ps and 80 ps apply from the macro's ``clk`` pin. The pair's split is balanced and
        reported apart.
-     - [[FILL: pair clock latency run record]]
+     - ``make clock-tree``
    * - R16
      - A compute reset during the third stripe of an eight-stripe frame left the received set in the
        holding register, waiting for a ``pix_in_sof`` that never came, so stripes 4 to 8 ran with reset
@@ -123,21 +127,22 @@ their record in runs/.
      - serious
      - The answer to the request after a compute reset goes directly into the active set before
        ``pix_in_ready`` rises. Later sets still wait for ``pix_in_sof``.
-     - ``test=resets_traffic``, ``test=cdc_phases``
+     - ``test=resets``, ``test=reset_sweep``
    * - R17
      - With set A and then set B committed while ``rst_n`` was low, A arrived at once after release
        and a first frame could start with it before B followed. A waiting commit also copied the
        staged registers late and could mix a focus never committed with a committed strength.
      - serious
      - Each commit copies the staged set into a committed set of its own, and the newest commit wins.
-       After a compute reset ``pix_in_ready`` stays low until the answer with the newest committed set
-       is active.
-     - ``test=cdc_phases``, ``test=reset_min_length``
+       After a compute reset the compute side asks only once the handshake is quiet, so it waits for an
+       answer launched after it asked, and ``pix_in_ready`` stays low until that answer is active.
+     - ``test=resets``, ``test=reset_sweep``
    * - R18
-     - About 1,650 SRAM inputs are launched on the falling edge and captured on the next rising edge.
-       A ``clk`` high for 550 ps and low for 450 ps takes 50 ps from these paths, which timing with an
-       ideal clock cannot see, and corrupts stored rows.
+     - About 1,650 SRAM inputs (2,070 at RMAX = 5) are launched on the falling edge and captured on
+       the next rising edge. A ``clk`` high for 550 ps and low for 450 ps takes 50 ps from these
+       paths, which timing with an ideal clock cannot see, and corrupts stored rows.
      - serious
      - ``clk`` must be high and low for at least 475 ps each. The constraints add the 25 ps of duty
-       error to every half-cycle path, and the Liberty models carry the minimum pulse width.
-     - [[FILL: placed timing run record with the duty-cycle uncertainty]]
+       error to every half-cycle path. The minimum pulse width is not yet written into the Liberty
+       models, so that part is open.
+     - *Placement at RMAX 5* (worst half-cycle path +66.9 ps with the added uncertainty)

@@ -20,15 +20,19 @@ north edge has no signal pins. The pair level has a strip of standard-cell rows 
 buffers and the split of ``clk`` and ``ring_clk`` to the two copies. The bus takes exactly one ``clk``
 cycle per copy, two through the pair, and the ring one ``ring_clk`` cycle per copy.
 
+The ISP must cut each frame into stripes of 11 to 256 columns that carry 5 overlap columns on each
+side, and each stripe comes back 10 columns narrower.
+
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz. Insertion delay from a copy's ``clk`` pin to its registers is at most 350 ps,
-with at most 80 ps of skew. The Liberty models carry this latency, within 10 ps of the extracted value,
-so that the ISP can balance the row with its neighbors. The pair's own clock split is balanced and
-reported apart from the macros' insertion. At each ``clk`` pin the clock must be high for at least
-475 ps and low for at least 475 ps, because the SRAM inputs are launched on the falling edge. The
-Liberty models carry this as a minimum pulse width.
+with at most 80 ps of skew. The Liberty models carry this latency, which must agree with the extracted
+value within 10 ps, so that the ISP can balance the row with its neighbors. The agreement has been
+checked on stand-in layouts only so far. The pair's own clock split is balanced and reported apart
+from the macros' insertion. At each ``clk`` pin the clock must be high for at least 475 ps and low for
+at least 475 ps, because the SRAM inputs are launched on the falling edge. The Liberty models do not
+carry this minimum pulse width yet, so the ISP must hold the duty cycle at the clock source.
 
 ``ring_clk`` runs at 100 MHz with no phase relation to ``clk``. In scan shift (``scan_en`` high) both
 clocks run at 100 MHz. Both clocks must run whenever either reset is asserted.
@@ -70,7 +74,8 @@ count: the k-th node after the point where packets are put on the ring is reache
 so ``u_pipe0`` is 1 and ``u_pipe1`` is 2 when the pair comes first. The count has four bits, so at most
 15 nodes can be addressed. A packet with hop count 0 passes every node unchanged. The data of a read
 leaves the last node of the ring in byte 2 of its packet. The ring ports' budget is 4 ns outside the
-macro at 100 MHz.
+macro at 100 MHz. The ``ID`` register of each copy reads 0xD5, which gives the maximum radius of
+5 px.
 
 Hand-off views
 --------------
@@ -94,8 +99,8 @@ Liberty models and the pin-order file are also kept under ``views/`` and compare
    * - Liberty SS, TT, FF
      - yes
      - each corner written in its own session from constraints without the driving cell, with the
-       ``clk`` latency and minimum pulse width. Boundary paths agree with flat timing of the pair within
-       10 ps.
+       ``clk`` latency. Boundary paths must agree with flat timing of the pair within 10 ps. The
+       minimum pulse width of ``clk`` is not in them yet.
    * - Pin-order file
      - yes
      - edge, layer and offset of every pin, checked against the routed database

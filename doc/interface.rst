@@ -3,7 +3,7 @@ milkweed-dof interface
 
 The macro ``milkweed_dof`` has a pixel input and a pixel output on ``clk``, the pass-through bus on
 ``clk``, a node of the configuration ring on ``ring_clk`` and the scan ports. Every port is launched and
-sampled on the rising edge of its clock. The tables give the sizes for ``RMAX`` = 4, the design's
+sampled on the rising edge of its clock. The tables give the sizes for ``RMAX`` = 5, the design's
 maximum radius. The design, its arithmetic and its sizes are in *milkweed-dof specification*.
 
 Ports of milkweed_dof
@@ -75,7 +75,8 @@ A pixel is transferred on a rising edge of ``clk`` with valid and ready both hig
 by L lines, with 2 x RMAX + 1 <= W <= 256 and L >= 1. ``pix_in_sos`` marks its first pixel and
 ``pix_in_sof`` (always with ``pix_in_sos``) the first pixel of a frame. ``pix_in_eol`` marks the last
 pixel of each line and ``pix_in_eos`` the last pixel of the stripe, together with ``pix_in_eol``. W is
-taken from the first line's ``pix_in_eol``. Later lines end by count.
+taken from the first line's ``pix_in_eol``. Later lines end by count. At RMAX = 5 a stripe is 11 to 256
+columns wide and carries 5 overlap columns on each side.
 
 The output stripe is W - 2 x RMAX columns by L lines, the input's centre columns after filtering.
 ``pix_out_sos`` marks the first output pixel, with ``pix_out_sof`` if the input stripe carried
@@ -85,8 +86,8 @@ output pixel. The filter takes rows beyond the stripe's top and bottom as copies
 After ``pix_in_eos`` is accepted, the engine produces the last min(L, RMAX) output lines from stored
 rows while ``pix_in_ready`` stays low. It then waits for the next ``pix_in_sos``.
 
-The output FIFO holds D pixels (see *milkweed-dof specification*, Sizes and margins) under a credit
-counter that starts at D. Every slot that will produce an output pixel takes a credit when it starts,
+The output FIFO holds D = 9 pixels (see *milkweed-dof specification*, Sizes and margins) under a
+credit counter that starts at D. Every slot that will produce an output pixel takes a credit when it starts,
 and a credit returns when a pixel leaves the FIFO. A credit taken and a credit returned in the same
 cycle leave the count unchanged. A producing slot is an accepted pixel at column 2 x RMAX or later of
 line RMAX or later, or a drain slot. Other input pixels take none. While no credit is free, no producing
@@ -94,9 +95,15 @@ slot is issued. A producing pixel then waits in the input's skid buffer, which h
 low, and the drain waits. With ``pix_out_ready`` held low, at most D output pixels
 are in the pipeline and the FIFO, and nothing is lost.
 
-At most one pixel is accepted and one produced every three cycles. With ``pix_in_valid`` and
-``pix_out_ready`` held high the input accepts one pixel every three cycles, 333 Mpx/s, outside the
-drain.
+``pix_in_ready`` is low for at least the two cycles after each accepted pixel, so pixels are accepted
+at least three cycles apart. With ``pix_in_valid`` and ``pix_out_ready`` held high the input accepts
+one pixel every three cycles, 333 Mpx/s, outside the drain, and the output delivers at the same
+average rate.
+
+Once ``pix_out_valid`` is high it stays high, with the pixel and its markers unchanged, until the
+pixel is taken. Only a compute reset drops it earlier. After each transfer ``pix_out_valid`` is low
+for at least one cycle, so pixels leave at least two cycles apart. After a stall of ``pix_out_ready``
+the FIFO empties at that rate, one pixel every two cycles.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -175,7 +182,7 @@ Addresses are 8 bits. Unlisted addresses read 0 and ignore writes.
 =======  ==========  ==========  ==========  ===========================================================
 Address  Name        Access      Reset       Content
 =======  ==========  ==========  ==========  ===========================================================
-0x00     ID          RO          0xD4        {4'hD, RMAX[3:0]}
+0x00     ID          RO          0xD5        {4'hD, RMAX[3:0]}
 0x01     FOCUS       RW, staged  0x00        focus depth
 0x02     STRENGTH    RW, staged  0x00        bin = (abs(depth - focus) x strength + 32) >> 6, clamped
 0x03     CONTROL     RW, staged  0x00        bit 0 bypass (every bin 0), bits 7:1 read 0

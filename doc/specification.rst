@@ -13,8 +13,8 @@ computed. The block is hardened as one flat ASAP7 macro, ``milkweed_dof``, at 1.
 
 The macro also carries the ISP's 264-bit pixel bus from west to east through one register stage, and
 one node of the configuration ring, which runs on its own 100 MHz clock. Ports, registers and the
-outcome of every transfer are given in *milkweed-dof interface*. Sizes below are for the maximum
-radius ``RMAX`` = 4 unless stated.
+outcome of every transfer are given in *milkweed-dof interface*. Sizes below are for the chosen
+maximum radius ``RMAX`` = 5 unless stated.
 
 Data flow
 ---------
@@ -94,8 +94,10 @@ select is made beside each macro after the capture, so each SRAM sends 69 bits (
 the column pass. One register stage after the select, on every tap and on the live row, lets the
 column-pass coefficient register load before the red sample arrives.
 
-Bank 0 (west) holds SRAMs 0 to 2 x ceil(RMAX / 2) - 1 and bank 1 (east) the rest, which is 4 and 4 at
-RMAX = 4.
+Bank 0 (west) holds SRAMs 0 to 2 x ceil(RMAX / 2) - 1 and bank 1 (east) the rest, so SRAMs 0 to 5
+and 6 to 9 at RMAX = 5. Per bank there are rising-edge address, write-word and read-enable registers
+and the falling-edge address and 197-bit word registers. Per macro there are a rising-edge write
+select, the falling-edge chip and write enables, the read capture register and the color select.
 
 Coefficient fan-out
 ~~~~~~~~~~~~~~~~~~~
@@ -201,14 +203,40 @@ The column sum is bounded without relying on the row-pass result. With every int
 2^30. A 31-bit signed sum suffices, and the column pass carries 32 bits. Bypass is exact. For a sample
 x, bin 0 gives an intermediate of exactly 16x and a column sum of exactly 2^16 x.
 
+Products and sums
+~~~~~~~~~~~~~~~~~
+
+Both passes form their products from radix-4 Booth digits of the pre-added samples, with the
+coefficient as the multiplicand. Each digit selects 0, 1 or 2 times the coefficient, negated where
+the digit is negative, as one partial-product row. The sign bit of every row is inverted so that it
+needs no extension, and one row of constants per part removes the offset this adds. The negation
+bit of a row goes into the empty low bits of the next row. A carry-save tree of three-to-two
+compressors reduces all rows of all taps of a part to two, and one carry-propagate add ends each
+sum. The digits are registered ahead of the rows, and the tree is split over two register stages.
+
+In the row pass each 11-bit pre-add gives six digits, so a part has 6 x (RMAX + 1) + 1 = 37 rows at
+RMAX = 5, summed modulo 2^22. The constant row also carries the 32 that rounds at bit 6. The final add
+is partitioned at bit 9. The low bits are added in one stage, and their carry enters the add of the
+upper bits in the next.
+
+In the column pass each pre-add is formed as two 9-bit halves with no carry between them, the sum
+of the low bytes and the sum of the signed high bytes, and the term is the high half times 256 plus
+the low half. Each half is recoded on its own into five digits. A term then has ten rows and one
+more for the last negation bit, so a part has 11 x (RMAX + 1) + 1 = 67 rows at RMAX = 5. The four parts
+are reduced to two rows, summed modulo 2^32. The final add is a partitioned adder in the sense of
+*A Design Methodology for Carry-Lookahead Adders with Reconfigurability* (Li and Huang, section 1).
+Bits 10:0, 21:11 and 31:22 are added as three blocks in one stage, and the carries between the blocks
+are applied in the next. A block that carries out cannot overflow again when the carry from below is
+added, so each block takes at most one carry. The adder inside a block is left to synthesis.
+
 Radius-bin map
 ~~~~~~~~~~~~~~
 
 The radius bin is bin = min(4 x RMAX, (abs(depth - focus) x strength + 32) >> 6), or 0 when bypass is
-set. It is 5 bits wide, in quarter pixels, with 4 x RMAX + 1 = 17 bins at RMAX = 4. The product is at
-most 65,025, so the unclamped value is at most 1,016. A strength of 64 gives one quarter pixel per depth
-code. Reset settings (focus 0, strength 0, bypass 0) give bin 0 everywhere, and the output is then the
-input's centre columns.
+set. It is 5 bits wide, in quarter pixels, with 4 x RMAX + 1 = 21 bins (0 to 20) at RMAX = 5. The
+product is at most 65,025, so the unclamped value is at most 1,016. A strength of 64 gives one quarter
+pixel per depth code. Reset settings (focus 0, strength 0, bypass 0) give bin 0 everywhere, and the
+output is then the input's centre columns.
 
 Sizes and margins
 -----------------
@@ -217,51 +245,86 @@ SRAMs and bandwidth
 ~~~~~~~~~~~~~~~~~~~
 
 The column pass needs 2 x RMAX + 1 rows, and one of them is the live row, so 2 x RMAX SRAMs suffice,
-eight at RMAX = 4. Each ``fakeram7_256x256`` holds 256 words of 256 bits, and a row uses at most
-256 - 2 x RMAX = 248 words of 197 bits.
+ten at RMAX = 5. Each ``fakeram7_256x256`` holds 256 words of 256 bits, and a row uses at most
+256 - 2 x RMAX = 246 words of 197 bits.
 
-One access reads every SRAM, which returns 8 x 192 = 1,536 bits of intermediates plus 40 bits of bins.
-The color select beside each macro reduces this to 8 x 69 = 552 bits per cycle towards the column pass.
-Each macro sees at most two accesses per slot of three cycles. The falling-edge registers drive
-8 x (197 + 8 + 2) = 1,656 SRAM inputs.
+One access reads every SRAM, which returns 10 x 192 = 1,920 bits of intermediates plus 50 bits of
+bins. The color select beside each macro reduces this to 10 x 69 = 690 bits per cycle towards the
+column pass. Each macro is read on the second edge after its slot command and written on the fourth,
+so it sees at most two accesses per slot of three cycles, never two on one edge. The falling-edge
+registers drive 10 x (197 + 8 + 2) = 2,070 SRAM inputs. They are 2 x (197 + 8) + 10 x 2 = 430
+flip-flops, because the word and address registers are shared by a bank's macros. Write-data bits
+255:197 are tied to zero.
 
 Output FIFO and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A credit is taken when a producing slot is issued and returns when its pixel leaves the FIFO. At full
 rate a slot is issued every three cycles. With R the credit round trip in cycles, from issue through
-the pipeline and the FIFO to the return of the credit, full rate needs D >= ceil(R / 3).
+the pipeline and the FIFO to the return of the credit, full rate needs D >= ceil(R / 3). A slot is
+issued two cycles after its pixel is accepted at the earliest. The round trip with ``pix_out_ready``
+high is as follows.
 
-[[FILL: pipeline latency, credit round trip and the resulting depth D, from the RTL]]
+===================================================================  ======
+Step                                                                 Cycles
+===================================================================  ======
+issue to the red row-pass result at the line buffer                  7
+line buffer, red row-pass result to the red taps                     4
+column pass, red taps to the red sum                                 5
+green and blue sums                                                  2
+blue sum to ``pix_out_valid``, through the FIFO and output register  2
+transfer to the credit's return to the counter                       2
+total, R                                                             22
+===================================================================  ======
+
+Full rate therefore needs 8 credits. The FIFO's store must hold a power of two entries, so that its
+pointers wrap by themselves, and it has 8. With the output register as the last entry the FIFO holds
+D = 9 pixels and the counter starts at 9, one credit above full rate.
+
+The output register loads only while it is empty, so that ``pix_out_ready`` drives no more than the
+valid flag and the credit return. A pixel therefore leaves at most every second cycle. After a stall
+the FIFO empties at that rate, faster than it fills at full rate. One pixel every three cycles is the
+average at full rate, not a rule of the port.
 
 Throughput
 ~~~~~~~~~~
 
 A stripe of W columns and L lines takes W x L input slots and min(L, RMAX) x (W - 2 x RMAX) drain slots,
 three cycles each. The 1920 x 1080 depth-of-field plane of a 4K120 stream needs eight stripes (seven of
-248 output columns and one of 184), which is 1,984 x 1,080 + 4 x 1,920 = 2,150,400 slots per frame. At
-120 frames per second that is 258 million slots per second, 77% of the engine's 333 million.
+246 output columns and one of 198), which is 2,000 x 1,080 + 5 x 1,920 = 2,169,600 slots per frame. At
+120 frames per second that is 260 million slots per second, 78% of the engine's 333 million.
 
 Floorplan
 ---------
 
-The eight macros take 8 x 2,793 = 22,344 um2. About 50,000 cells with 7,000 to 7,500 flip-flops are
-estimated at 6,500 to 7,500 um2. At 54% starting utilization the core is about 55,000 um2, a square of
-about 235 um. The floorplan script derives the outline from the synthesized area.
+The ten macros take 10 x 2,793 = 27,930 um2. The standard cells of the re-pipelined netlist take
+7,415 um2. At the specification's starting utilization of 54% the core is about 65,500 um2, a square
+of about 256 um. The floorplan script derives the outline from the synthesized area. The figures
+below are from the run *Placement at RMAX 5*.
 
-[[FILL: exact outline and utilization from the floorplan run]]
+=============================  ======================================
+Item                           Value
+=============================  ======================================
+die                            258.12 um square
+core                           255.96 um square
+starting utilization           53.9% (the specification's 54%)
+channel of a mirrored pair     23.54 um
+channel of the odd column      15.82 um
+central street                 26.8 um
+lowest edge of the columns     y = 88.8 um
+=============================  ======================================
 
 SRAMs stand along the north edge in RMAX columns of two macros, each column 168 um high and 33.25 um
 wide. The macros' pins are on one long side, so columns pair up with their pins facing a shared
 vertical channel, the west column of each pair mirrored (MY). An odd column has a channel of its own.
-At RMAX = 4 there are two banks of two columns, one at each side of the die. The columns take 133 um of
-the width, and the channels and the central street share the rest. The falling-edge input registers,
-the read capture registers and the color selects sit in the channels.
+At RMAX = 5 bank 0 (west) is a mirrored pair and the odd column, SRAMs 0 to 5, and bank 1 (east) is a
+mirrored pair, SRAMs 6 to 9. The five columns take 166.25 um of the width, and the channels and the
+central street share the rest. The falling-edge input registers, the read capture registers and the
+color selects sit in the channels, each channel a fence for the registers of its macros.
 
 The central street between the banks holds the vertical filter and the pass-through register column.
-A south band of about 67 um holds the input stage and row pass (south-west), the output stage and FIFO
-(south, near the output pins) and the ring node. At RMAX = 5 the fifth column joins one bank and the
-square grows to about 255 um.
+The band below the columns, about 88 um high, holds the input stage and row pass (south-west), the
+output stage and FIFO (south, near the output pins) and the ring node.
 
 Pins
 ~~~~
@@ -288,7 +351,7 @@ Power
 The standard-cell rows have M1 and M2 followpins, tied to a mesh on M8 and M9, with lower straps where
 the drop needs them. The supply pins are on the top straps. The macros' supply pins are M4 rails across
 their full width, tied to the mesh through straps over the macros. Each SRAM is counted at 3 mW
-(about 4.8 mA at 0.63 V, 38 mA for eight), and the standard cells at the power of the sustained
+(about 4.8 mA at 0.63 V, 48 mA for ten), and the standard cells at the power of the sustained
 workload's activity.
 
 The static IR drop limit of 3% per rail is shared between the levels: 2% inside the macro, measured from
@@ -318,8 +381,8 @@ Duty cycle
 into them and fall to rise from them to the macros. The constraints add the 25 ps of allowed duty error
 to these paths as extra setup and hold uncertainty, so a half-cycle path has 500 - 30 - 25 = 445 ps for
 clock to output, wire and the SRAM's 50 ps setup. Distortion inside the tree is timed directly, because
-rise and fall arrivals are propagated apart. The Liberty models carry a minimum pulse width of 475 ps
-on ``clk``.
+rise and fall arrivals are propagated apart. The Liberty models must carry a minimum pulse width of
+475 ps on ``clk``. The view script does not write it yet, so this part is open.
 
 Crossings
 ~~~~~~~~~
@@ -364,11 +427,42 @@ them. The flat timing of the pair checks the real boundary paths, including inse
 corners. The bus crossing cannot be pipelined, because the scaler's schedule counts on exactly one
 cycle per instance.
 
+The SRAM has one timing view for every corner, so its delays are derated by 10% instead of 5%.
+Figures of paths through the SRAMs rest on that view and are estimates.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+No multicycle path is used. The constraints hold the following exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Exception
+     - Mode
+     - Reason
+   * - Maximum delay of 1,000 ps between ``clk`` and ``ring_clk``, no hold check
+     - both
+     - Every crossing is a synchronized handshake or the transfer register held under it (see
+       Crossings).
+   * - Maximum delay of the port budget plus 1,000 ps from ``rst_n`` and ``ring_rst_n``, no hold
+       check
+     - both
+     - Each reset is asynchronous and feeds only the two-stage reset synchronizer of its own domain,
+       so it is bounded rather than timed to its clock.
+   * - Setup check cut from ``scan_in[*]``
+     - ``func``
+     - ``scan_en`` is held at 0, so every scan flip-flop takes D. The cells' Liberty also has a setup
+       check on SI without a condition, which the case analysis leaves in place. The hold check of
+       these paths stays, and mode ``shift`` times them in full.
+
 Test
 ----
 
-The design is full scan with 17 chains. Chains 0 to 15 hold the ``clk`` flip-flops, about 440 to 470
-each, and chain 16 holds the ``ring_clk`` flip-flops. No chain mixes clocks, and no chain ends on the
+The design is full scan with 17 chains. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the
+``ring_clk`` flip-flops. In the run *Placement at RMAX 5* the netlist has 9,224 flip-flops, so chains 0
+to 15 hold 570 or 571 each and chain 16 holds 89. No chain mixes clocks, and no chain ends on the
 first stage of a synchronizer. Falling-edge flip-flops stand ahead of rising-edge ones in their chains,
 so the chains need no lock-up latch. ``scan_in[k]`` and ``scan_out[k]`` are chain k. ``scan_en`` is
 distributed by a buffer tree and drives the SE pin of every clock gate, so gated registers shift. In
@@ -377,8 +471,8 @@ mode ``shift`` both clocks run at 100 MHz.
 Sizing parameter
 ----------------
 
-``RMAX`` sets the maximum radius in pixels. It is a parameter of every module, planned at 4 and allowed
-from 3 to 5. It sets the overlap columns (RMAX per side), the minimum stripe width (2 x RMAX + 1), the
+``RMAX`` sets the maximum radius in pixels. It is a parameter of every module, allowed from 3 to 5 and
+set to 5. It sets the overlap columns (RMAX per side), the minimum stripe width (2 x RMAX + 1), the
 number of bins (4 x RMAX + 1), the SRAM count (2 x RMAX), the number of SRAM columns (RMAX), the drain
 length and the ID register. The throughput does not depend on it.
 
@@ -388,9 +482,26 @@ the estimate of 50,000 cells.
 ======  ====================  ======================
 RMAX    Cells                 Flip-flops
 ======  ====================  ======================
-3       [[FILL: count]]       [[FILL: count]]
-4       [[FILL: count]]       [[FILL: count]]
-5       [[FILL: count]]       [[FILL: count]]
+3       28,162                6,150
+4       34,707                7,327
+5       41,849                8,520
 ======  ====================  ======================
 
-[[FILL: chosen RMAX and its run record]]
+RMAX = 5 comes nearest and is chosen (run record *Trial synthesis at RMAX 3, 4 and 5*). Its count
+is 16% under the estimate, and no logic is added to reach it. The RTL was then re-pipelined for the
+filter products, and its netlist has 47,134 cells and 9,224 flip-flops (run *Placement at RMAX 5*).
+Sizes elsewhere in this document are given for RMAX = 5 where they depend on it.
+
+=========================  =============
+Size at RMAX = 5           Value
+=========================  =============
+overlap columns            5 per side
+minimum stripe width       11
+radius bins                21 (0 to 20)
+row-pass window            11 taps
+column-pass rows           11 taps
+SRAMs                      10
+SRAM columns               5
+drain                      min(L, 5) lines
+ID register                0xD5
+=========================  =============
