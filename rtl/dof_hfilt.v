@@ -27,14 +27,11 @@ module dof_hfilt #(
   localparam WIDTH = 22;
   localparam ROWS = 6 * TERMS + 1;
 
-  integer k;
-  integer o;
-  integer i;
-
   // window, oldest pixel first, {b, g, r}
   reg [29:0] window [0:TAPS-1];
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : shift
+    integer k;
     if (pixel_valid) begin
       for (k = 0; k < TAPS - 1; k = k + 1)
         window[k] <= window[k+1];
@@ -96,12 +93,14 @@ module dof_hfilt #(
   reg [2:1] tap_phase [0:TAPS-1];
   reg [9:0] sample [0:TAPS-1];
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : phase_copy
+    integer k;
     for (k = 0; k < TAPS; k = k + 1)
       tap_phase[k] <= select_phase[1:0];
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : color_select
+    integer k;
     for (k = 0; k < TAPS; k = k + 1) begin
       if (tap_phase[k][1])
         sample[k] <= window[k][19:10];
@@ -138,8 +137,9 @@ module dof_hfilt #(
   localparam PRODUCT_ROWS = tree_rows(ROWS, PRODUCT_LEVELS);
   localparam SUM_LEVELS = tree_levels(PRODUCT_ROWS);
 
-  // carry-save tree over the given levels, three rows into two
-  function [ROWS*WIDTH-1:0] carry_save;
+  // Carry-save tree over the given levels, three rows into two. It is automatic because two
+  // blocks call it, and static locals would be one set of variables driven from both.
+  function automatic [ROWS*WIDTH-1:0] carry_save;
     input [ROWS*WIDTH-1:0] rows;
     input integer first_count;
     input integer levels;
@@ -187,7 +187,9 @@ module dof_hfilt #(
   reg [2:0]  pre_digit [0:RMAX][0:5];
   reg [2:0]  digit [0:3][0:RMAX][0:5];
 
-  always @(*) begin
+  always @(*) begin : recode
+    integer k;
+    integer i;
     value[0] = {1'b0, sample[RMAX]};
     for (k = 1; k < TERMS; k = k + 1)
       value[k] = sample[RMAX-k] + sample[RMAX+k];
@@ -201,7 +203,10 @@ module dof_hfilt #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : digit_copy
+    integer o;
+    integer k;
+    integer i;
     for (o = 0; o < 4; o = o + 1)
       for (k = 0; k < TERMS; k = k + 1)
         for (i = 0; i < 6; i = i + 1)
@@ -235,7 +240,10 @@ module dof_hfilt #(
   reg [WIDTH-1:0] row;
   reg [11:0] weight;
 
-  always @(*) begin
+  always @(*) begin : booth_rows
+    integer o;
+    integer k;
+    integer i;
     for (o = 0; o < 4; o = o + 1) begin
       for (k = 0; k < TERMS; k = k + 1) begin
         weight = coeff[(o*TERMS+k)*12 +: 12];
@@ -257,12 +265,14 @@ module dof_hfilt #(
   reg [PRODUCT_ROWS*WIDTH-1:0] product_rows [0:3];
   reg [ROWS*WIDTH-1:0] product_tree [0:3];
 
-  always @(*) begin
+  always @(*) begin : products
+    integer o;
     for (o = 0; o < 4; o = o + 1)
       product_tree[o] = carry_save(part_rows[o], ROWS, PRODUCT_LEVELS);
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : product_stage
+    integer o;
     for (o = 0; o < 4; o = o + 1)
       product_rows[o] <= product_tree[o][PRODUCT_ROWS*WIDTH-1:0];
   end
@@ -277,7 +287,8 @@ module dof_hfilt #(
   reg [12:0] sum_high_a [0:3];
   reg [12:0] sum_high_b [0:3];
 
-  always @(*) begin
+  always @(*) begin : sums
+    integer o;
     for (o = 0; o < 4; o = o + 1) begin
       sum_tree[o] = carry_save({{((ROWS-PRODUCT_ROWS)*WIDTH){1'b0}}, product_rows[o]}, PRODUCT_ROWS, SUM_LEVELS);
       sum_a[o] = sum_tree[o][0 +: WIDTH];
@@ -286,7 +297,8 @@ module dof_hfilt #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : sum_stage
+    integer o;
     for (o = 0; o < 4; o = o + 1) begin
       sum_low[o] <= low_total[o][9:6];
       sum_high_a[o] <= sum_a[o][21:9];
@@ -295,7 +307,8 @@ module dof_hfilt #(
   end
 
   // upper bits of the final add
-  always @(posedge clk) begin
+  always @(posedge clk) begin : final_add
+    integer o;
     for (o = 0; o < 4; o = o + 1)
       row_data[o*16 +: 16] <= {sum_high_a[o] + sum_high_b[o] + sum_low[o][3], sum_low[o][2:0]};
   end

@@ -118,8 +118,6 @@ module dof_input #(
   reg  [SLOT_DELAY-1:0]  command_valid;
   reg  [COMMAND_BITS-1:0] command [0:SLOT_DELAY-1];
 
-  integer k;
-
   // accept
   wire accept = pix_in_valid & pix_in_ready;
   wire apply_frame = accept & pix_in_sos & pix_in_sof & pending & !stripe_open;
@@ -393,7 +391,8 @@ module dof_input #(
       command_valid <= {command_valid[SLOT_DELAY-2:0], slot_issue};
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : command_delay
+    integer k;
     command[0] <= skid_select ? pixel_command : drain_command;
     for (k = 1; k < SLOT_DELAY; k = k + 1)
       command[k] <= command[k-1];
@@ -443,7 +442,8 @@ module dof_input #(
   // pairs and then in full, a step per cycle. Its bin is ready four cycles after the issue, when
   // the next pixel shifts the chain at the earliest. Only bits 15:5 of the product are kept,
   // which the rounding at bit 6 needs.
-  always @(posedge clk) begin
+  always @(posedge clk) begin : partials
+    integer k;
     if (pixel_valid) begin
       for (k = 0; k < 4; k = k + 1)
         partial[k] <= distance * active_strength[2*k +: 2];
@@ -461,7 +461,8 @@ module dof_input #(
 
   // bin_chain[n] holds the bin of the pixel issued n+1 pixels before the newest. It shifts a
   // cycle after the issue, which keeps its enable off the issue logic.
-  always @(posedge clk) begin
+  always @(posedge clk) begin : bin_shift
+    integer k;
     if (pixel_valid) begin
       bin_chain[0] <= bin_new;
       for (k = 1; k < RMAX; k = k + 1)

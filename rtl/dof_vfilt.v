@@ -25,11 +25,6 @@ module dof_vfilt #(
   localparam WIDTH = 32;
   localparam PART_ROWS = 11 * (RMAX + 1) + 1;
 
-  integer f;
-  integer k;
-  integer i;
-  integer t;
-
   // coefficients of the centre row's bin, loaded with the first color
   wire [TERMS*16-1:0] table_coeff;
   wire                coeff_clk;
@@ -88,7 +83,9 @@ module dof_vfilt #(
   reg [2:0] pre_digit [0:TERMS-1][0:9];
   reg [2:0] digit [0:TERMS-1][0:9];
 
-  always @(*) begin
+  always @(*) begin : recode
+    integer t;
+    integer i;
     for (t = 0; t < TERMS; t = t + 1) begin
       for (i = 0; i < 10; i = i + 1) begin
         half = (i < 5) ? {1'b0, pre_low[t*9 +: 9]} : {pre_high[t*9 + 8], pre_high[t*9 +: 9]};
@@ -100,7 +97,9 @@ module dof_vfilt #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : digit_stage
+    integer t;
+    integer i;
     for (t = 0; t < TERMS; t = t + 1)
       for (i = 0; i < 10; i = i + 1)
         digit[t][i] <= pre_digit[t][i];
@@ -133,8 +132,9 @@ module dof_vfilt #(
   localparam SUM_ROWS = 4 * PRODUCT_ROWS;
   localparam SUM_LEVELS = tree_levels(SUM_ROWS);
 
-  // carry-save tree over the given levels, three rows into two
-  function [PART_ROWS*WIDTH-1:0] carry_save;
+  // Carry-save tree over the given levels, three rows into two. It is automatic because two
+  // blocks call it, and static locals would be one set of variables driven from both.
+  function automatic [PART_ROWS*WIDTH-1:0] carry_save;
     input [PART_ROWS*WIDTH-1:0] rows;
     input integer first_count;
     input integer levels;
@@ -202,7 +202,11 @@ module dof_vfilt #(
   reg [15:0]      weight;
   integer         position;
 
-  always @(*) begin
+  always @(*) begin : booth_rows
+    integer f;
+    integer k;
+    integer i;
+    integer t;
     for (f = 0; f < 4; f = f + 1) begin
       for (k = 0; k <= RMAX; k = k + 1) begin
         t = f * (RMAX + 1) + k;
@@ -229,12 +233,14 @@ module dof_vfilt #(
   reg [PART_ROWS*WIDTH-1:0]    product_tree [0:3];
   reg [PRODUCT_ROWS*WIDTH-1:0] product_rows [0:3];
 
-  always @(*) begin
+  always @(*) begin : products
+    integer f;
     for (f = 0; f < 4; f = f + 1)
       product_tree[f] = carry_save(part_rows[f], PART_ROWS, PRODUCT_LEVELS);
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : product_stage
+    integer f;
     for (f = 0; f < 4; f = f + 1)
       product_rows[f] <= product_tree[f][PRODUCT_ROWS*WIDTH-1:0];
   end
@@ -288,7 +294,8 @@ module dof_vfilt #(
       valid_stage <= {valid_stage[STAGES-2:0], tap_valid};
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : side_stages
+    integer i;
     color_stage[0] <= tap_color;
     marks_stage[0] <= tap_marks;
     for (i = 1; i < STAGES; i = i + 1) begin
