@@ -35,6 +35,10 @@ CASE_B = (60, 100, 0)
 CASE_MIX = (0, 100, 0)
 CASE_C = (0, 100, 0)
 
+# with focus 0 and strength 64 a pixel's bin equals its depth
+DEPTH_BINS = (0, 64, 0)
+CLAMP_BIN = 9
+
 # records as (name, width, lines, settings, pattern, seed), with settings None for input only
 RECORDS = [
     ("workload_a", 256, 10, S1, "smooth", 1),
@@ -77,6 +81,8 @@ RECORDS = [
     ("case2_b2", MIN_WIDTH + 5, 6, CASE_B, "random", 43),
     ("case2_c", MIN_WIDTH + 5, 6, CASE_C, "random", 44),
     ("marks_b", MIN_WIDTH + 3, 4, S3, "random", 45),
+    ("clamp", 2 * MIN_WIDTH, MIN_WIDTH, DEPTH_BINS, "clamp", 46),
+    ("pre_add", RMAX * RMAX + 2 * RMAX, MIN_WIDTH, DEPTH_BINS, "pre_add", 47),
 ]
 
 # stripes of 1 to 2 x RMAX + 1 lines go last, since their count follows RMAX
@@ -101,7 +107,37 @@ DISTINCT = [
 ]
 
 
-def make_pixels(width, lines, pattern, seed, settings):
+def kernel_sign(bin_index, dx, dy, tables):
+    """Sign of the 2-D kernel of a bin at offset (dx, dy) from the centre."""
+    hcoef, vcoef = tables
+    weight = sum(vcoef[bin_index][c][part][abs(dy)] * hcoef[bin_index][c][part][abs(dx)]
+                 for c in range(2) for part in range(2))
+    return (weight > 0) - (weight < 0)
+
+
+def clamp_pixel(x, y, tables):
+    """Left block: bright where the kernel is positive. Right block: bright only where it is negative."""
+    block, dx = divmod(x, MIN_WIDTH)
+    sign = kernel_sign(CLAMP_BIN, dx - RMAX, y - RMAX, tables)
+    bright = sign > 0 if block == 0 else sign < 0
+    value = model.PIXEL_MAX if bright else 0
+    return (value, value, value, CLAMP_BIN)
+
+
+def pre_add_pixel(x, y):
+    """Column RMAX + (RMAX + 1) (k - 1) is bright on lines RMAX +- k only, which are filtered at bin 2,
+    so that the column pre-add at distance k goes beyond 2^15 in the real parts of both components.
+    Its centre pixel has bin 4 k, the smallest bin that reaches distance k."""
+    k, dx = divmod(x - RMAX, RMAX + 1)
+    k += 1
+    if dx != 0 or k > RMAX:
+        return (0, 0, 0, 2)
+    if abs(y - RMAX) == k:
+        return (model.PIXEL_MAX, model.PIXEL_MAX, model.PIXEL_MAX, 2)
+    return (0, 0, 0, 4 * k if y == RMAX else 2)
+
+
+def make_pixels(width, lines, pattern, seed, settings, tables):
     rng = random.Random(seed)
     focus = settings[0] if settings else 128
     pixels = []
@@ -121,6 +157,10 @@ def make_pixels(width, lines, pattern, seed, settings):
                 r, g, b = (rng.choice((0, 1023)) for _ in range(3))
                 in_focus = (x + y) % 2 == 0 if x < 128 else (x // 3 + y // 2) % 2 == 0
                 depth = focus if in_focus else rng.choice((0, 255))
+            elif pattern == "clamp":
+                r, g, b, depth = clamp_pixel(x, y, tables)
+            elif pattern == "pre_add":
+                r, g, b, depth = pre_add_pixel(x, y)
             else:
                 r, g, b = (rng.randint(0, 1023) for _ in range(3))
                 depth = rng.randint(0, 255)
@@ -143,6 +183,26 @@ def output_words(out_lines):
     return words
 
 
+def column_sums(pixels, settings, tables):
+    """Column-pass sums of every output sample, with the pre-added tap pairs, as
+    (bin, pairs, sum) where pairs[k][c] is the real part's pre-add at distance k of component c."""
+    hcoef, vcoef = tables
+    lines = len(pixels)
+    out_width = len(pixels[0]) - 2 * RMAX
+    bins = [[model.radius_bin(p[3], *settings, RMAX) for p in line] for line in pixels]
+    inter = [[[model.row_pass([pixels[y][x + d][color] for d in range(2 * RMAX + 1)], bins[y][x + RMAX], hcoef, RMAX)
+               for color in range(3)] for x in range(out_width)] for y in range(lines)]
+    sums = []
+    for y in range(lines):
+        for x in range(out_width):
+            bin_index = bins[y][x + RMAX]
+            for color in range(3):
+                taps = [inter[min(max(y + d, 0), lines - 1)][x][color] for d in range(-RMAX, RMAX + 1)]
+                pairs = [[taps[RMAX - k][c][0] + taps[RMAX + k][c][0] for c in range(2)] for k in range(RMAX + 1)]
+                sums.append((bin_index, pairs, model.column_sum(taps, bin_index, vcoef, RMAX)))
+    return sums
+
+
 def main():
     outdir = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
     os.makedirs(outdir, exist_ok=True)
@@ -161,7 +221,7 @@ def main():
         if key in shared:
             pixels, base = shared[key]
         else:
-            pixels = make_pixels(width, lines, pattern, seed, settings)
+            pixels = make_pixels(width, lines, pattern, seed, settings, tables)
             base = in_base
             shared[key] = (pixels, base)
             in_lines.append(f"// {name}")
@@ -197,6 +257,17 @@ def main():
     edges = {(a, b) for line in bins for a, b in zip(line, line[1:])}
     edges |= {(a, b) for upper, lower in zip(bins, bins[1:]) for a, b in zip(upper, lower)}
     assert (0, 4 * RMAX) in edges and (4 * RMAX, 0) in edges, "bins_a lacks bin 0 beside the largest bin"
+
+    # sums below 0 and above 1023 that the output clamps
+    assert model.radius_bin(CLAMP_BIN, *DEPTH_BINS, RMAX) == CLAMP_BIN
+    samples = [model.rhu(acc, model.VSHIFT) for _, _, acc in column_sums(by_name["clamp"], DEPTH_BINS, tables)]
+    assert min(samples) < 0 and max(samples) > model.PIXEL_MAX, "clamp lacks sums beyond the output range"
+
+    # column pre-adds beyond 2^15 at every distance, where the coefficient is not zero
+    reached = {(k, c) for bin_index, pairs, _ in column_sums(by_name["pre_add"], DEPTH_BINS, tables)
+               for k in range(1, RMAX + 1) for c in range(2)
+               if pairs[k][c] >= 1 << 15 and tables[1][bin_index][c][0][k] != 0}
+    assert reached >= {(k, c) for k in range(1, RMAX + 1) for c in range(2)}, "pre_add lacks pre-adds beyond 2^15"
 
     for file_name, text in (("dof_stripes.hex", stripe_lines), ("dof_in.hex", in_lines),
                             ("dof_out.hex", out_lines)):

@@ -45,7 +45,9 @@ module milkweed_dof_tb;
   localparam int CASE2_B2 = 37;
   localparam int CASE2_C = 38;
   localparam int MARKS_B = 39;
-  localparam int LINES_1 = 40;
+  localparam int CLAMP = 40;
+  localparam int PRE_ADD = 41;
+  localparam int LINES_1 = 42;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -900,6 +902,13 @@ module milkweed_dof_tb;
     configure(BINS_A);
     stripe(BINS_A, 1'b1);
     stripe(BINS_B, 1'b0);
+    wait_idle();
+    expect_flag(1, 1'b0);
+
+    // sums beyond the output range, and column pre-adds beyond 2^15
+    configure(CLAMP);
+    stripe(CLAMP, 1'b1);
+    stripe(PRE_ADD, 1'b0);
     wait_idle();
     expect_flag(1, 1'b0);
   endtask
