@@ -22,11 +22,22 @@ set_keep_registers
 set_design_rules -same_polarity -needed_arms
 
 # design
-read_rtl -top milkweed_dof -parameter RMAX=$rmax [lsort [glob rtl/*.v]]
+# A level above a hardened block reads the block's RTL for its ports only, which RMAX does not change.
+set options [list -parameter RMAX=$rmax]
+if {[info exists ::env(BLACKBOX)]} {
+    set options {}
+    foreach module $::env(BLACKBOX) {
+        lappend options -blackbox $module
+    }
+}
+read_rtl -top $::env(DESIGN) {*}$options [lsort [glob rtl/*.v]]
 link_design
 
 # Clock gates are instantiated in the RTL. Keep each one, also where its enable is constant.
-set_dont_touch [get_cells *u_icg]
+set clock_gates [get_cells -quiet *u_icg]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
@@ -49,7 +60,11 @@ set counts [dict create cells 0 buffers 0 inverters 0 ties 0 flops 0 clock_gates
 foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
     dict incr counts cells
-    set area [expr {$area + [get_property $cell area]}]
+    # a black box has no area
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} {
+        set area [expr {$area + $cell_area}]
+    }
     if {[string match *_SL $name]} {
         dict incr counts slvt
     }
@@ -76,7 +91,13 @@ dict for {key value} $counts {
 puts $channel "logic_cells $logic"
 puts $channel "slvt_share [format %.3f [expr {double([dict get $counts slvt]) / [dict get $counts cells]}]]"
 puts $channel "area_um2 [format %.1f $area]"
-puts $channel "wns_ps [format %.1f [worst_slack -max]]"
+# a level of black boxes alone has no timed path
+set worst [worst_slack -max]
+if {$worst < 1e20} {
+    puts $channel "wns_ps [format %.1f $worst]"
+} else {
+    puts $channel "wns_ps none"
+}
 close $channel
 
 write_netlist $out/synth.v
