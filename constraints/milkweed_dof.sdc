@@ -110,6 +110,12 @@ set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
+if {$mode eq "func"} {
+    # Function holds scan_en low, so every scan flip-flop takes D. The cells' Liberty also has a
+    # setup check on SI without a condition, which the case analysis leaves in place. It is cut for
+    # the scan inputs alone: their hold check stays, and shift mode times them in full.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # asynchronous resets
 set_input_delay {*}$compute -max $pixel_budget [get_ports rst_n]

@@ -122,6 +122,12 @@ foreach pipe {p0 p1} {
     set_output_delay {*}$ring -max $scan_budget [get_ports "${pipe}_scan_out\[16\]"]
     set_output_delay {*}$ring -min 0 [get_ports "${pipe}_scan_out\[16\]"]
 }
+if {$mode eq "func"} {
+    # Function holds scan_en low, so every scan flip-flop takes D. The cells' Liberty also has a
+    # setup check on SI without a condition, which the case analysis leaves in place. It is cut for
+    # the scan inputs alone: their hold check stays, and shift mode times them in full.
+    set_false_path -setup -from [get_ports {p0_scan_in[*] p1_scan_in[*]}]
+}
 
 # asynchronous resets, one compute reset for each pipe and one ring reset
 set compute_resets [get_ports {p0_rst_n p1_rst_n}]
