@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 DESIGN := milkweed_dof
-RMAX ?= 4
+RMAX ?= 5
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/.stamps
 REPORTS := $(BUILD)/reports
@@ -53,9 +53,12 @@ SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB
 
 .PHONY: all synth floorplan macros pins power scan_swap global_place scan_stitch detail_place repair
 .PHONY: place ci-flow eq trial-rmax sdc-check check-floorplan picture early signoff-ci ci clean FORCE
+.PHONY: synth-pair early-pair check-generated cts route eco fill final gds views views-commit
+.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff
+.PHONY: pair-floorplan pair-power pair-place pair-cts pair-route pair-gds pair-picture
 FORCE:
 
-all: place
+all: gds views picture
 
 # synthesis
 SYNTH_INPUTS := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
@@ -68,12 +71,26 @@ $(STAMPS)/synth.key: FORCE
 $(BUILD)/synth.v: $(STAMPS)/synth.key
 	SYNTH_DIR=$(BUILD) $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth.log 2>&1
 
+# the pair above the hardened macro, which it reads for its ports only
+PAIR := $(DESIGN)_pair
+PAIR_BUILD := build/$(PAIR)
+PAIR_SDC := constraints/$(PAIR).sdc
+
+synth-pair: $(PAIR_BUILD)/synth.v
+
+$(PAIR_BUILD)/.stamps/synth.key: FORCE
+	$(call key,$(RTL) $(PAIR_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SETTINGS))
+
+$(PAIR_BUILD)/synth.v: $(PAIR_BUILD)/.stamps/synth.key
+	DESIGN=$(PAIR) SDC=$(PAIR_SDC) BLACKBOX=$(DESIGN) SYNTH_DIR=$(PAIR_BUILD) \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(PAIR_BUILD)/synth.log 2>&1
+
 # layout stages, each on the checkpoint of the one before
 define stage
 $(1): $(BUILD)/$(1).odb
 
 $(STAMPS)/$(1).key: $(BUILD)/$(2) FORCE
-	$$(call key,$(BUILD)/$(2) flow/$(1).tcl $(wildcard flow/common/*.tcl) $(SDC) tools/tools.mk,$(SETTINGS))
+	$$(call key,$(BUILD)/$(2) flow/$(1).tcl $(3) $(wildcard flow/common/*.tcl) $(SDC) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).key
 	@mkdir -p $(REPORTS)
@@ -90,9 +107,15 @@ $(eval $(call stage,global_place,scan_swap.odb))
 $(eval $(call stage,scan_stitch,global_place.odb))
 $(eval $(call stage,detail_place,scan_stitch.odb))
 $(eval $(call stage,repair,detail_place.odb))
+$(eval $(call stage,cts,repair.odb))
+$(eval $(call stage,route,cts.odb))
+$(eval $(call stage,eco,route.odb))
+$(eval $(call stage,fill,eco.odb))
+$(eval $(call stage,final,fill.odb,flow/stream_gds.py))
 
 place: repair
 ci-flow: scan_stitch
+gds: final
 
 # placed design against the floorplan and scan targets
 CHECK_DB ?= $(BUILD)/scan_stitch.odb
@@ -104,8 +127,150 @@ check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl $(wildcard flow/*.tcl)
 # layout picture
 picture: $(BUILD)/layout.png
 
-$(BUILD)/layout.png: $(BUILD)/repair.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/repair.def PICTURE=$@ $(PICTURE) flow/picture.tcl
+$(BUILD)/layout.png: $(BUILD)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(PICTURE) flow/picture.tcl
+
+# hand-off views: abstract, pin order, netlist, parasitics and constraints, then one Liberty
+# model a corner, each in a session of its own
+BLOCK_VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv
+
+views: $(addprefix $(BLOCK_VIEWS)/,$(VIEW_FILES))
+
+$(BLOCK_VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(@D)
+	VIEW=abstract VIEWS=$(@D) INPUT=$(BUILD)/final.odb $(PNR) -log $(@D)/abstract.log flow/views.tcl
+
+$(BLOCK_VIEWS)/$(DESIGN)_pins.csv: $(BLOCK_VIEWS)/$(DESIGN).lef
+
+$(BLOCK_VIEWS)/$(DESIGN)_%.lib: $(BLOCK_VIEWS)/$(DESIGN).lef
+	VIEW=$* VIEWS=$(@D) INPUT=$(BUILD)/final.odb $(PNR) -log $(@D)/$*.log flow/views.tcl
+
+# the views that the pair and the integrator use are committed
+views-commit: views
+	cp $(addprefix $(BLOCK_VIEWS)/,$(VIEW_FILES)) views/
+
+# The pair's layout reads the committed views of the macro, as sign-off and the integrator do:
+# its LEF, and its Liberty model in place of the SRAM's at each corner.
+PAIR_STAMPS := $(PAIR_BUILD)/.stamps
+PAIR_REPORTS := $(PAIR_BUILD)/reports
+PAIR_VIEWS := $(addprefix views/,$(VIEW_FILES))
+pair_libs = $(filter-out $(MACRO_LIB),$(1)) views/$(DESIGN)_$(2).lib
+PAIR_ENV := DESIGN=$(PAIR) SDC=$(PAIR_SDC) BUILD=$(PAIR_BUILD) REPORTS=$(PAIR_REPORTS) \
+  NETLIST=$(PAIR_BUILD)/synth.v MACRO_LEF=views/$(DESIGN).lef \
+  LIB_FILES="$(call pair_libs,$(LIB_FILES),ss)" TYPICAL_LIB_FILES="$(call pair_libs,$(TYPICAL_LIB_FILES),tt)" \
+  FAST_LIB_FILES="$(call pair_libs,$(FAST_LIB_FILES),ff)"
+
+$(PAIR_VIEWS):
+	@echo "$@ is missing: build the macro's views and run make views-commit"
+	@exit 1
+
+define pair_stage
+pair-$(1): $(PAIR_BUILD)/$(3)
+
+$(PAIR_STAMPS)/$(1).key: $(PAIR_BUILD)/$(2) FORCE
+	$$(call key,$(PAIR_BUILD)/$(2) flow/pair_$(1).tcl $(wildcard flow/common/*.tcl) $(PAIR_SDC) $(PAIR_VIEWS) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
+
+$(PAIR_BUILD)/$(3): $(PAIR_STAMPS)/$(1).key
+	@mkdir -p $(PAIR_REPORTS)
+	$(PAIR_ENV) STAGE=$(1) INPUT=$(PAIR_BUILD)/$(2) OUTPUT=$$@ \
+	  $(PNR) -log $(PAIR_REPORTS)/$(1).log flow/pair_$(1).tcl
+endef
+
+$(eval $(call pair_stage,floorplan,synth.v,floorplan.odb))
+$(eval $(call pair_stage,power,floorplan.odb,power.odb))
+$(eval $(call pair_stage,place,power.odb,place.odb))
+$(eval $(call pair_stage,cts,place.odb,cts.odb))
+$(eval $(call pair_stage,route,cts.odb,final.odb))
+
+# the pair's GDS: its own cells and wires, with each copy taken whole from the macro's GDS
+CELL_GDS := $(foreach lef,$(CELL_LEFS),$(PLATFORM)/gds/$(subst _1x_,_,$(basename $(notdir $(lef)))).gds)
+
+pair: pair-gds pair-picture
+pair-gds: $(PAIR_BUILD)/final.gds
+
+$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.odb $(BUILD)/final.gds flow/pair_gds.py
+	LAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt MACRO_LEF=views/$(DESIGN).lef CELL_GDS="$(CELL_GDS)" \
+	  DEF=$(PAIR_BUILD)/final.def BLOCK_GDS=$(BUILD)/final.gds GDS=$@ klayout -zz -r flow/pair_gds.py
+
+pair-picture: $(PAIR_BUILD)/layout.png
+
+$(PAIR_BUILD)/layout.png: $(PAIR_BUILD)/final.odb flow/picture.tcl
+	MACRO_LEF=views/$(DESIGN).lef PICTURE_DEF=$(PAIR_BUILD)/final.def PICTURE=$@ $(PICTURE) flow/picture.tcl
+
+# Flat timing of the pair, both copies' netlists with their parasitics, against the timing models at
+# each corner; the boundary paths and clock latency of the two views must agree within 10 ps.
+PAIR_TIMING := $(PAIR_BUILD)/timing
+
+pair-timing: $(PAIR_BUILD)/final.odb $(BLOCK_VIEWS)/$(DESIGN).lef $(PAIR_VIEWS) scripts/pair_timing.tcl scripts/compare_pair_timing.tcl
+	@mkdir -p $(PAIR_TIMING)
+	for corner in $(VIEW_CORNERS); do \
+	  for run in "model edge" "flat edge" "flat mean"; do \
+	    set -- $$run; \
+	    CORNER=$$corner TIMING_VIEW=$$1 PORT_REFERENCE=$$2 PAIR_TIMING=$(PAIR_TIMING) SDC=$(PAIR_SDC) VIEWS=views \
+	      BLOCK_NETLIST=$(BLOCK_VIEWS)/$(DESIGN).v BLOCK_SPEF=$(BLOCK_VIEWS)/$(DESIGN).spef \
+	      PAIR_NETLIST=$(PAIR_BUILD)/final.v PAIR_SPEF=$(PAIR_BUILD)/final.spef \
+	      $(PNR) -log $(PAIR_TIMING)/$$1_$$2_$$corner.log scripts/pair_timing.tcl > /dev/null; \
+	    tail -n 1 $(PAIR_TIMING)/$$1_$$2_$$corner.log; \
+	  done; \
+	done
+	tclsh scripts/compare_pair_timing.tcl $(PAIR_TIMING)
+
+# own checks of what sign-off does not measure, on the final layout
+CHECKS := $(BUILD)/checks
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x256.v
+SCAN_CHAINS := 17
+SCAN_NETLIST ?= $(BUILD)/final.v
+XPROP_NETLIST ?= $(BUILD)/final.v
+SLVT_INPUT ?= $(BUILD)/final.def
+CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+# scan shift through every chain, lengths and inversions traced from the netlist
+scan-shift: $(SCAN_NETLIST) scripts/cell_models.py scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)
+	python3 scripts/cell_models.py $(SCAN_NETLIST) $(CHECKS)/scan_cells.v $(LIB_FILES) --models $(SIM_MODELS)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_chains.txt
+	tools/simulate.sh $(CHECKS)/scan_shift.log scan_shift_tb $(CHECKS)/scan_cells.v $(SIM_MODELS) \
+	  $(SCAN_NETLIST) tb/scan_shift_tb.sv +chains=$(CHECKS)/scan_chains.txt
+
+# four-state reset from an unknown start, on the RTL and on the netlist
+xprop: $(XPROP_NETLIST) scripts/cell_models.py tb/xprop_tb.sv
+	@mkdir -p $(CHECKS)
+	tools/simulate.sh $(CHECKS)/xprop_rtl.log xprop_tb $(SIM_MODELS) $(RTL) tb/xprop_tb.sv RMAX=$(RMAX)
+	python3 scripts/cell_models.py $(XPROP_NETLIST) $(CHECKS)/xprop_cells.v $(LIB_FILES) --models $(SIM_MODELS)
+	tools/simulate.sh $(CHECKS)/xprop_netlist.log xprop_tb $(CHECKS)/xprop_cells.v $(SIM_MODELS) \
+	  $(XPROP_NETLIST) tb/xprop_tb.sv
+
+slvt: $(SLVT_INPUT) scripts/check_slvt.py
+	python3 scripts/check_slvt.py $(SLVT_INPUT)
+
+# Insertion delay and skew at each corner, one session a corner, on the parasitics that sign-off
+# extracted. With CLOCK_SPEF_DIR empty the wires are estimated from the placement.
+clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
+	status=0; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner CHECK_DB=$(CLOCK_DB) SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$$corner.spef) \
+	    $(PNR) scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Every level is rebuilt and signed off, then the own checks run on the final layout. All steps run,
+# also after a failure; the failed ones are listed at the end. (A recipe line that names $(MAKE)
+# runs even under make -n, so the sign-off runs stand on lines of their own.)
+OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pair-timing
+SIGNOFF_FAILED := build/signoff/failed.txt
+
+signoff: all pair
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || echo "signoff $(DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(PAIR).toml -j $(THREADS) || echo "signoff $(PAIR)" >> $(SIGNOFF_FAILED)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/final.odb || echo "$$check" >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # equivalence of the last netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/scan_stitch.v
@@ -137,17 +302,37 @@ sdc-check: $(BUILD)/synth.v tools/sdc_check.tcl
 	done > $(SDC_REPORTS)/sdc_check.log
 	! grep -h -A3 '^Warning' $(SDC_REPORTS)/sdc_check_*.rpt
 
+# generated files against their generators
+GENERATED := build/generated
+
+check-generated:
+	rm -rf $(GENERATED)
+	mkdir -p $(GENERATED)/rtl $(GENERATED)/tests/cases
+	python3 model/gen_coeff.py $(GENERATED)/rtl
+	python3 model/gen_vectors.py $(GENERATED)/tests/cases
+	status=0; \
+	for file in $$(cd $(GENERATED) && ls rtl/* tests/cases/*); do \
+	  cmp $(GENERATED)/$$file $$file || status=1; \
+	done; \
+	exit $$status
+
 # sign-off runs of continuous integration
+# Both levels run, also when the first fails.
 signoff-ci:
-	for level in $(DESIGN) $(DESIGN)_pair; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$$level.ci; \
-	done
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(DESIGN).ci || status=1; \
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(PAIR).ci || status=1; \
+	exit $$status
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/scan_stitch.def
 
+early-pair: $(PAIR_BUILD)/synth.v
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --early $(PAIR_BUILD)/synth.v
+
 ci:
-	scripts/ci.sh signoff-ci ci-flow check-floorplan sdc-check eq early
+	scripts/ci.sh signoff-ci check-generated ci-flow check-floorplan sdc-check eq early early-pair
 
 clean:
-	rm -rf $(BUILD) build/trial build/eq
+	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq

@@ -6,12 +6,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# cell rails, M5 straps, M8 and M9 mesh with the supply pins on M9
+# Cell rails, M5 straps, M8 and M9 mesh with the supply pins on M9. The M8 straps are narrow
+# because each M5-to-M8 via stack leaves M6 and M7 pads as tall as the M8 strap, and M6 may be at
+# most 0.64 um wide.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,15 +34,6 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
 
 pdngen
 
-# every supply pin on its net, every net joined to the pins
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "[$inst getName] has an unconnected supply pin [[$iterm getMTerm] getName]"
-    }
-  }
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_db $::env(OUTPUT)

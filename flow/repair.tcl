@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common load.tcl]
 
+# The legalizer has moved cells since the scan_en tree was built. Extracted slews came out up to
+# a third above these estimates, hence the margin.
 estimate_parasitics -placement
+repair_design_free_scan_enable -slew_margin 20
 repair_timing -setup -setup_margin 0
 adopt_fenced_cells
 detailed_placement

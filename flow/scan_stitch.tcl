@@ -69,16 +69,30 @@ proc remove_dangling {net} {
   }
 }
 
+# Each chain enters and leaves through a buffer of its own at the port, so that the port's net
+# drives or loads one cell. The sizing steps keep these buffers as they are.
+proc port_buffer {name input output} {
+  global block
+  set plain [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_$plain]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+}
+
 proc stitch {chain flops clock} {
   global block
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "port_scan_in$chain"]
+  port_buffer "scan_in\[$chain\]" [port_net "scan_in\[$chain\]"] $previous
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [net_of [$inst findITerm QN]]
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
-  $port connect $previous
+  set output [odb::dbNet_create $block "port_scan_out$chain"]
+  $port connect $output
+  port_buffer "scan_out\[$chain\]" $previous $output
   if {$old ne "NULL"} {
     remove_dangling $old
   }
@@ -133,6 +147,15 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is on no chain"
   }
 }
+
+place_port_buffers
+global_connect
+
+# the placed design in both modes of sign-off
+check_supplies -floorplanning
+check_constraints
+read_constraints shift
+check_constraints
 
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

@@ -40,5 +40,6 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 puts "scan_swap: $swapped flops swapped"
 global_connect
+check_supplies
 
 write_db $::env(OUTPUT)

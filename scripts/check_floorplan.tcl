@@ -141,6 +141,31 @@ for {set i 0} {$i < [llength $column_order]} {incr i} {
     }
   }
 }
+
+# an odd column: pins west to a channel of its own, which no other macro's pins face
+set channels [expr {$mirrored / 2}]
+for {set i 0} {$i < [llength $column_order]} {incr i} {
+  set column [dict get $columns [lindex $column_order $i]]
+  set inst [lindex $column 0]
+  if {[$inst getOrient] ne "R0"} continue
+  if {$i > 0 && [[lindex [dict get $columns [lindex $column_order [expr {$i - 1}]]] 0] getOrient] eq "MY"} continue
+  incr channels
+  set west_edge [$core xMin]
+  set faced 0
+  if {$i > 0} {
+    set neighbour [lindex [dict get $columns [lindex $column_order [expr {$i - 1}]]] 0]
+    set west_edge [[$neighbour getBBox] xMax]
+    set faced [expr {[dict get $pin_side $neighbour] eq "east"}]
+  }
+  set channel [um [expr {[[$inst getBBox] xMin] - $west_edge}]]
+  if {[dict get $pin_side $inst] ne "west" || $faced} {
+    fail "odd column of [plain_name $inst] shares its channel or does not face it"
+  } elseif {$channel <= 2 * $halo} {
+    fail "odd column of [plain_name $inst] has a channel of $channel um"
+  } else {
+    pass [format "odd column of [plain_name $inst] (R0) faces a %.2f um channel of its own" $channel]
+  }
+}
 if {$mirrored != 2 * ($rmax / 2)} {
   fail "$mirrored mirrored macros, expected [expr {2 * ($rmax / 2)}]"
 }
@@ -174,8 +199,8 @@ if {$intruders} {
   pass "no row within $halo um of a macro"
 }
 set regions [$block getRegions]
-if {[llength $regions] != 2} {
-  fail "[llength $regions] channel fences, expected one for each bank"
+if {[llength $regions] != $channels} {
+  fail "[llength $regions] channel fences, expected one for each of the $channels channels"
 }
 foreach region $regions {
   set group [lindex [$region getGroups] 0]

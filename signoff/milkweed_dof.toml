@@ -3,11 +3,12 @@ design = "designs/milkweed_dof.json"
 
 [vars]
 layout_def = "build/milkweed_dof/final.def"
+layout_gds = "build/milkweed_dof/final.gds"
 
 [files]
 synth = "build/milkweed_dof/synth.v"
 def = "$layout_def"
-gds = "build/milkweed_dof/final.gds"
+gds = "$layout_gds"
 
 [[macro]]
 name = "fakeram7_256x256"
