@@ -46,3 +46,16 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin feeds only its own domain's two-stage reset synchronizer"
+
+# hand-off views, committed and rebuilt
+[[rebuilt]]
+committed = "views/milkweed_dof.lef"
+built = "build/milkweed_dof/views/milkweed_dof.lef"
+
+[[rebuilt]]
+committed = "views/milkweed_dof_*.lib"
+built = "build/milkweed_dof/views/milkweed_dof_*.lib"
+
+[[rebuilt]]
+committed = "views/milkweed_dof_pins.csv"
+built = "build/milkweed_dof/views/milkweed_dof_pins.csv"
