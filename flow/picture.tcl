@@ -5,10 +5,9 @@ foreach lef $::env(CELL_LEFS) {
 read_lef $::env(MACRO_LEF)
 read_def $::env(PICTURE_DEF)
 
-# cells, macros, pins and fences; supply wires hidden
+# cells, macros, pins and fences; wires hidden
 gui::fit
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
