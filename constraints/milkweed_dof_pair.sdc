@@ -33,9 +33,9 @@ set_clock_uncertainty -hold 33 -fall_from clk -rise_to clk
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# A flat session reads both copies' netlists with the SRAM's library. With the copies' timing
-# models the SRAMs and the crossings inside each copy are not seen.
-set flat [llength [get_lib_cells -quiet */fakeram7_256x256]]
+# A flat session reads both copies' netlists. With the copies' timing models loaded, the SRAMs and
+# the crossings inside each copy are not seen.
+set flat [expr {[llength [get_lib_cells -quiet */milkweed_dof]] == 0}]
 
 if {$flat} {
     # The SRAM has one timing view for all corners, so its delays take twice the derate.

@@ -505,3 +505,35 @@ SRAM columns               5
 drain                      min(L, 5) lines
 ID register                0xD5
 =========================  =============
+
+Verification
+------------
+
+The reference model (``model/dof_model.py``) defines every width and rounding, and the testbench
+``tb/milkweed_dof_tb.sv`` compares every output pixel and marker with vectors that
+``model/gen_vectors.py`` writes from it. Its eleven runs cover full-rate streaming, random stalls,
+the drain under backpressure, stripes of 1 to 11 lines, bin edges and clamps, SRAM rewrites, commits
+inside a frame, protocol errors, each reset in every phase of the configuration handshake and the
+ring node. The pair bench ``tb/milkweed_dof_pair_tb.sv`` checks the bus latency of two cycles, a reset
+of the west copy in mid-traffic and both ring nodes.
+
+The sign-off command measures coverage and mutants. The following weaknesses are known:
+
+* Two control mutants of the macro survive: ``class_keep`` stuck at 1 in ``dof_input`` and the
+  ``row_valid`` phase term stuck at 1 in ``dof_hfilt``. A lock-step comparison of the original RTL
+  and each mutant over 2.6 million cycles of random traffic (narrow stripes, marker errors, stray
+  pixels, bypass, stalls, compute resets) gave identical port traces in every cycle. Discarded pixels
+  leave the row window before the next stripe's first output, and the extra loads of the row-pass
+  capture registers fall in cycles whose values no reader samples.
+* The ``answered`` flag of the configuration crossing matters only when the request and acknowledge
+  synchronizers resolve in opposite directions, a window of about 2 ns that no bench run reaches.
+* The SRAM model has a typical timing view only, and its power is counted at 3 mW. Timing figures on
+  paths through the SRAM and the IR-drop figures are estimates.
+* The pair bench drives less pixel traffic than the macro bench, and the pair level's mutant check
+  does not reach its bar yet.
+
+Own checks outside the sign-off command cover the scan shift through every chain (``make
+scan-shift``), a four-state reset simulation of the RTL and netlist (``make xprop``), the SLVT share
+(``make slvt``), clock insertion and skew at each corner (``make clock-tree``), the floorplan and
+scan targets (``make check-floorplan``) and the pair's boundary timing, models against flat
+(``make pair-timing``). Each was seen to fail on a deliberately broken input.

@@ -35,3 +35,39 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0 (trial route)
      - -
      - 6,537
+   * - `Placement at RMAX 5 <place_rmax5.rst>`_
+     - 196b5fb
+     - placement
+     - +66.9
+     - 0
+     - -
+     - 0 (trial route)
+     - -
+     - 8,596
+   * - `Full pass <full_pass.rst>`_, macro, first sign-off
+     - 8c2131e
+     - sign-off, failed electrical
+     - +147.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - n/a
+   * - `Full pass <full_pass.rst>`_, macro, after the ECO stage
+     - 8c2131e
+     - SIGNOFF PASS
+     - +154.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,053.5
+   * - `Full pass <full_pass.rst>`_, pair
+     - 8c2131e
+     - sign-off, failed (see record)
+     - flat +132.0
+     - 0 (flat)
+     - flat +9.3
+     - 0
+     - 0
+     - n/a

@@ -1,5 +1,6 @@
 include = "signoff/milkweed_dof_pair.limits.toml"
 design = "designs/milkweed_dof_pair.json"
+cells = 300                    # the pair's own port buffers and clock split
 
 [files]
 synth = "build/milkweed_dof_pair/synth.v"
@@ -42,3 +43,15 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm
 name = "FF"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
+
+# asynchronous inputs of the copies
+[[crossing]]
+scheme = "reset"
+from = ["p0_rst_n", "p1_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin feeds only the two-stage reset synchronizer of its domain inside each copy"
+
+[[crossing]]
+scheme = "other"
+from = ["p0_scan_in", "p1_scan_in"]
+reason = "scan inputs are selected only while scan_en is high; the functional mode holds it low and the shift mode times these ports in full"

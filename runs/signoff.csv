@@ -1,0 +1,29 @@
+name,figure,value
+milkweed_dof,bench_cycles,23590
+milkweed_dof,bench_cycles_per_pixel,3
+milkweed_dof,cell_area_um2,9053.48
+milkweed_dof,core_area_um2,65515.5
+milkweed_dof,die_area_um2,67184.6
+milkweed_dof,excepted_endpoints,113
+milkweed_dof,exceptions,10
+milkweed_dof,hold_slack_ns,0.005472
+milkweed_dof,max_delays_ns,7.35
+milkweed_dof,period_ns,1
+milkweed_dof,power_mw,85.7746
+milkweed_dof,setup_slack_ns,0.154305
+milkweed_dof,synth_cells,47124
+milkweed_dof,timed_endpoints,40513
+milkweed_dof,wire_length_um,659541
+milkweed_dof_pair,bench_cycles,3680
+milkweed_dof_pair,cell_area_um2,24.3194
+milkweed_dof_pair,core_area_um2,3359.23
+milkweed_dof_pair,die_area_um2,138848
+milkweed_dof_pair,excepted_endpoints,50
+milkweed_dof_pair,exceptions,10
+milkweed_dof_pair,hold_slack_ns,-0.210478
+milkweed_dof_pair,max_delays_ns,7.35
+milkweed_dof_pair,period_ns,1
+milkweed_dof_pair,power_mw,171.588
+milkweed_dof_pair,setup_slack_ns,-0.082068
+milkweed_dof_pair,timed_endpoints,2068
+milkweed_dof_pair,wire_length_um,4828.1
