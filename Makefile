@@ -15,6 +15,8 @@ SDC := constraints/$(DESIGN).sdc
 RTL := $(sort $(wildcard rtl/*.v))
 
 # kit
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
