@@ -143,6 +143,6 @@ design.
        paths, which timing with an ideal clock cannot see, and corrupts stored rows.
      - serious
      - ``clk`` must be high and low for at least 475 ps each. The constraints add the 25 ps of duty
-       error to every half-cycle path. The minimum pulse width is not yet written into the Liberty
-       models, so that part is open.
+       error to every half-cycle path. The view script raises the minimum pulse width of ``clk`` in
+       each Liberty model to 475 ps high and low, and fails if that arc is missing.
      - *Placement at RMAX 5* (worst half-cycle path +66.9 ps with the added uncertainty)

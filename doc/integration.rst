@@ -31,8 +31,9 @@ with at most 80 ps of skew. The Liberty models carry this latency, which must ag
 value within 10 ps, so that the ISP can balance the row with its neighbors. The agreement has been
 checked on stand-in layouts only so far. The pair's own clock split is balanced and reported apart
 from the macros' insertion. At each ``clk`` pin the clock must be high for at least 475 ps and low for
-at least 475 ps, because the SRAM inputs are launched on the falling edge. The Liberty models do not
-carry this minimum pulse width yet, so the ISP must hold the duty cycle at the clock source.
+at least 475 ps, because the SRAM inputs are launched on the falling edge. The Liberty models carry
+this limit as the minimum pulse width of ``clk`` (high and low), so the integrator's timing checks it
+at the pin.
 
 ``ring_clk`` runs at 100 MHz with no phase relation to ``clk``. In scan shift (``scan_en`` high) both
 clocks run at 100 MHz. Both clocks must run whenever either reset is asserted.
@@ -99,8 +100,8 @@ Liberty models and the pin-order file are also kept under ``views/`` and compare
    * - Liberty SS, TT, FF
      - yes
      - each corner written in its own session from constraints without the driving cell, with the
-       ``clk`` latency. Boundary paths must agree with flat timing of the pair within 10 ps. The
-       minimum pulse width of ``clk`` is not in them yet.
+       ``clk`` latency and a minimum pulse width of 475 ps high and low on ``clk``. Boundary paths
+       must agree with flat timing of the pair within 10 ps.
    * - Pin-order file
      - yes
      - edge, layer and offset of every pin, checked against the routed database

@@ -382,7 +382,8 @@ into them and fall to rise from them to the macros. The constraints add the 25 p
 to these paths as extra setup and hold uncertainty, so a half-cycle path has 500 - 30 - 25 = 445 ps for
 clock to output, wire and the SRAM's 50 ps setup. Distortion inside the tree is timed directly, because
 rise and fall arrivals are propagated apart. The Liberty models must carry a minimum pulse width of
-475 ps on ``clk``. The view script does not write it yet, so this part is open.
+475 ps on ``clk``, high and low: the view script raises the model's own arc, which the registers
+alone set near 100 ps, to that limit.
 
 Crossings
 ~~~~~~~~~

@@ -160,4 +160,50 @@ source $::env(PLATFORM)/setRC.tcl
 read_spef $views/$design.spef
 
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+# The specification (Clocking, Duty cycle) lets clk stay high or low for no less than 475 ps, since the
+# SRAM inputs are launched on the falling edge. The model's own minimum pulse width of clk comes from
+# the registers alone, so every entry of that arc is raised to the specified limit (the model's time
+# unit is 1 ps). The run fails if the arc is not found exactly once.
+set clk_min_pulse 475
+set model_file $views/${design}_$view.lib
+set source [open $model_file]
+set model [split [read $source] "\n"]
+close $source
+set pin ""
+set arc ""
+set raised 0
+set edited {}
+foreach line $model {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+    set pin $name
+  }
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set arc ""
+  }
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    set arc $type
+    if {$pin eq "clk" && $arc eq "min_pulse_width"} {
+      incr raised
+    }
+  }
+  if {$pin eq "clk" && $arc eq "min_pulse_width" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+    set limits {}
+    foreach number [split $numbers ","] {
+      lappend limits [expr {max([string trim $number], $clk_min_pulse)}]
+    }
+    set line "$head[join $limits ,]$tail"
+  }
+  lappend edited $line
+}
+if {$raised != 1} {
+  error "found $raised minimum pulse width arcs on clk in $model_file, expected 1"
+}
+if {![regexp {time_unit\s*:\s*"1ps"} [join $model "\n"]]} {
+  error "the model $model_file is not in ps"
+}
+set target [open $model_file w]
+puts -nonewline $target [join $edited "\n"]
+close $target
+puts "raised the minimum pulse width of clk to $clk_min_pulse ps in $model_file"
 report_clock_latency -digits 1
