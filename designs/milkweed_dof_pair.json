@@ -62,7 +62,9 @@
     "seconds": 5,
     "plusargs": [
       "+test=pair",
-      "+test=west_reset"
+      "+test=west_reset",
+      "+test=filters_west",
+      "+test=filters_east"
     ]
   },
   "spec": "doc/specification.rst",

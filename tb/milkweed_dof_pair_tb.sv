@@ -10,12 +10,22 @@ module milkweed_dof_pair_tb;
   localparam int STALL_LIMIT = 30000;
 
   // records of dof_stripes.hex
+  localparam int WORKLOAD_A = 0;
+  localparam int WORKLOAD_B = 1;
   localparam int STALLS_A = 2;
   localparam int STALLS_B = 3;
+  localparam int STALLS_C = 4;
+  localparam int STALLS_F = 7;
+  localparam int DRAIN_A = 8;
   localparam int DRAIN_B = 9;
+  localparam int BINS_A = 10;
+  localparam int BINS_B = 11;
   localparam int FRAME1_1 = 12;
   localparam int FRAME2_1 = 16;
   localparam int FRAME2_2 = 17;
+  localparam int CLAMP = 40;
+  localparam int PRE_ADD = 41;
+  localparam int LINES_1 = 42;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -176,7 +186,8 @@ module milkweed_dof_pair_tb;
   int in_write [2] = '{0, 0};
   int in_read [2] = '{0, 0};
   bit in_fire [2] = '{1'b0, 1'b0};
-  int in_valid_percent = 70;
+  int in_valid_percent [2] = '{70, 70};
+  bit hold_valid [2] = '{1'b0, 1'b0};
   longint last_accept_at [2] = '{-100, -100};
 
   logic [33:0] exp_word [2][EXP_DEPTH];
@@ -185,7 +196,8 @@ module milkweed_dof_pair_tb;
   int exp_write [2] = '{0, 0};
   int exp_read [2] = '{0, 0};
   bit exp_flush [2] = '{1'b0, 1'b0};
-  int out_ready_percent = 60;
+  int out_ready_percent [2] = '{60, 60};
+  bit hold_ready [2] = '{1'b0, 1'b0};
   bit out_stalled [2] = '{1'b0, 1'b0};
   logic [33:0] out_stalled_word [2];
   longint delivered [2] = '{0, 0};
@@ -202,7 +214,7 @@ module milkweed_dof_pair_tb;
       end
       if (in_read[p] != in_write[p]) begin
         if (!pix_in_valid[p])
-          pix_in_valid[p] = chance(1 + p, in_valid_percent);
+          pix_in_valid[p] = chance(1 + p, in_valid_percent[p]) && !hold_valid[p];
         {pix_in_marks[p], pix_in_data[p]} = in_queue[p][in_read[p] % IN_DEPTH];
       end else begin
         pix_in_valid[p] = 1'b0;
@@ -217,7 +229,7 @@ module milkweed_dof_pair_tb;
         exp_read[p] = exp_write[p];
         exp_flush[p] = 1'b0;
       end
-      pix_out_ready[p] = chance(3 + p, out_ready_percent);
+      pix_out_ready[p] = chance(3 + p, out_ready_percent[p]) && !hold_ready[p];
       got = {pix_out_marks[p], pix_out_data[p]};
       if (checks_on[p]) begin
         if ($isunknown(pix_out_valid[p]))
@@ -418,6 +430,114 @@ module milkweed_dof_pair_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  task automatic lines_up(int pipe);
+    for (int i = 0; i < 2 * RMAX + 1; i++)
+      stripe(pipe, LINES_1 + i, i == 0);
+  endtask
+
+  task automatic lines_down(int pipe);
+    for (int i = 2 * RMAX; i >= 0; i--)
+      stripe(pipe, LINES_1 + i, i == 2 * RMAX);
+  endtask
+
+  // output held off in bursts, so that the credits run out and the drain waits
+  task automatic backpressure(int pipe, int count);
+    repeat (count) begin
+      wait_clk(200 + draw(0) % 600);
+      hold_ready[pipe] = 1'b1;
+      wait_clk(50 + draw(0) % 300);
+      hold_ready[pipe] = 1'b0;
+    end
+  endtask
+
+  // the last stripe drains with the output held, then with the input held
+  task automatic drain_held(int pipe, int rec);
+    wait (in_read[pipe] == in_write[pipe]);
+    hold_ready[pipe] = 1'b1;
+    stripe(pipe, rec, 1'b0);
+    hold_valid[pipe] = 1'b1;
+    wait_clk(600);
+    hold_ready[pipe] = 1'b0;
+    wait_clk(200);
+    hold_valid[pipe] = 1'b0;
+    wait (in_read[pipe] == in_write[pipe]);
+    hold_ready[pipe] = 1'b1;
+    wait_clk(400);
+    hold_ready[pipe] = 1'b0;
+  endtask
+
+  task automatic configure_both(int rec0, int rec1);
+    configure(4'd1, rec0);
+    configure(4'd2, rec1);
+  endtask
+
+  // wide stripes on one pipe, bins and short stripes on the other, then drains and stalls
+  task automatic run_filters(int wide, int other);
+    in_valid_percent[wide] = 75;
+    out_ready_percent[wide] = 65;
+    in_valid_percent[other] = 50;
+    out_ready_percent[other] = 45;
+    configure(4'(wide + 1), WORKLOAD_A);
+    configure(4'(other + 1), BINS_A);
+    fork
+      begin
+        stripe(wide, WORKLOAD_A, 1'b1);
+        stripe(wide, WORKLOAD_B, 1'b0);
+        configure(4'(wide + 1), CLAMP);
+      end
+      begin
+        stripe(other, BINS_A, 1'b1);
+        stripe(other, BINS_B, 1'b0);
+      end
+      backpressure(wide, 3);
+      backpressure(other, 3);
+    join
+    wait_idle();
+
+    configure(4'(other + 1), LINES_1);
+    fork
+      begin
+        stripe(wide, CLAMP, 1'b1);
+        stripe(wide, PRE_ADD, 1'b0);
+      end
+      if (other == 0)
+        lines_up(other);
+      else
+        lines_down(other);
+    join
+    wait_idle();
+
+    in_valid_percent = '{60, 40};
+    out_ready_percent = '{40, 70};
+    configure(4'(wide + 1), DRAIN_A);
+    configure(4'(other + 1), STALLS_A);
+    fork
+      begin
+        stripe(wide, DRAIN_A, 1'b1);
+        drain_held(wide, DRAIN_B);
+      end
+      begin
+        stripe(other, STALLS_A, 1'b1);
+        stripe(other, STALLS_B, 1'b0);
+        stripe(other, STALLS_C, 1'b0);
+        drain_held(other, STALLS_B);
+        configure(4'(other + 1), STALLS_F);
+      end
+      backpressure(other, 2);
+    join
+    wait_idle();
+
+    configure(4'(wide + 1), LINES_1);
+    fork
+      stripe(other, STALLS_F, 1'b1);
+      if (wide == 0)
+        lines_up(wide);
+      else
+        lines_down(wide);
+    join
+    wait_idle();
+  endtask
+
   task automatic wait_idle();
     longint start;
     start = cycle;
@@ -527,8 +647,8 @@ module milkweed_dof_pair_tb;
         wait_idle();
       end
       "west_reset": begin
-        in_valid_percent = 100;
-        out_ready_percent = 100;
+        in_valid_percent = '{100, 100};
+        out_ready_percent = '{100, 100};
         stripe(0, FRAME1_1, 1'b1);
         stripe(0, FRAME1_1 + 1, 1'b0);
         stripe(1, FRAME2_1, 1'b1);
@@ -548,6 +668,8 @@ module milkweed_dof_pair_tb;
         stripe(1, STALLS_B, 1'b1);
         wait_idle();
       end
+      "filters_west": run_filters(0, 1);
+      "filters_east": run_filters(1, 0);
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     ring_expect(4'd1, REG_STATUS, 8'h00);
