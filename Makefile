@@ -319,12 +319,17 @@ check-generated:
 	exit $$status
 
 # sign-off runs of continuous integration
-# Both levels run, also when the first fails.
+# Both levels run side by side (8 and 6 threads), and each is judged, also when the other fails.
 signoff-ci:
+	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/$(DESIGN).ci || status=1; \
-	signoff run signoff/$(PAIR).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(PAIR).ci || status=1; \
+	  --out build/signoff/$(DESIGN).ci > build/signoff/$(DESIGN).ci.log 2>&1 & block=$$!; \
+	signoff run signoff/$(PAIR).toml -j 6 --only lock,design,bench,mutants \
+	  --out build/signoff/$(PAIR).ci > build/signoff/$(PAIR).ci.log 2>&1 & pair=$$!; \
+	wait $$block || status=1; \
+	wait $$pair || status=1; \
+	cat build/signoff/$(DESIGN).ci.log build/signoff/$(PAIR).ci.log; \
 	exit $$status
 
 early: $(BUILD)/scan_stitch.odb
