@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=pair",
       "+test=west_reset",
+      "+test=east_reset",
       "+test=filters_west",
       "+test=filters_east"
     ]

@@ -516,7 +516,9 @@ The reference model (``model/dof_model.py``) defines every width and rounding, a
 the drain under backpressure, stripes of 1 to 11 lines, bin edges and clamps, SRAM rewrites, commits
 inside a frame, protocol errors, each reset in every phase of the configuration handshake and the
 ring node. The pair bench ``tb/milkweed_dof_pair_tb.sv`` checks the bus latency of two cycles, a reset
-of the west copy in mid-traffic and both ring nodes.
+of the west copy in mid-traffic, a reset of the east copy inside a frame whose new set was committed
+after the frame start, filtering work with stalls, drains and short stripes on each copy in turn,
+and both ring nodes.
 
 The sign-off command measures coverage and mutants. The following weaknesses are known:
 
@@ -530,8 +532,14 @@ The sign-off command measures coverage and mutants. The following weaknesses are
   synchronizers resolve in opposite directions, a window of about 2 ns that no bench run reaches.
 * The SRAM model has a typical timing view only, and its power is counted at 3 mW. Timing figures on
   paths through the SRAM and the IR-drop figures are estimates.
-* The pair bench drives less pixel traffic than the macro bench, and the pair level's mutant check
-  does not reach its bar yet.
+* Two mutants survive the pair bench with no effect at the pair's ports. With an SRAM's chip enable
+  stuck at 1 the macro also reads in idle cycles, but the read capture register loads only in the
+  cycle after a commanded read, when the enable is high anyway, so only the SRAM's power changes.
+  With bit 2 of ``tap_seen`` stuck at 1 in the top-edge term of tap 5 of ``dof_input``, the term
+  differs only while one to three lines of a stripe have been seen. Such lines produce no output,
+  and the line buffer takes the tap selection into its held copy only on output slots, so the first
+  output line's selection replaces it before any output uses it. Both mutations were also applied by
+  hand and the pair and macro benches passed, which supports the argument but is no proof.
 
 Own checks outside the sign-off command cover the scan shift through every chain (``make
 scan-shift``), a four-state reset simulation of the RTL and netlist (``make xprop``), the SLVT share

@@ -23,6 +23,7 @@ module milkweed_dof_pair_tb;
   localparam int FRAME1_1 = 12;
   localparam int FRAME2_1 = 16;
   localparam int FRAME2_2 = 17;
+  localparam int FULL_WIDTH = 22;
   localparam int CLAMP = 40;
   localparam int PRE_ADD = 41;
   localparam int LINES_1 = 42;
@@ -412,10 +413,13 @@ module milkweed_dof_pair_tb;
     end
   endtask
 
-  task automatic configure(logic [3:0] hop, int rec);
+  task automatic stage(logic [3:0] hop, int rec);
     ring_write(hop, REG_FOCUS, stripe_table[rec][79:72]);
     ring_write(hop, REG_STRENGTH, stripe_table[rec][87:80]);
     ring_write(hop, REG_CONTROL, {7'd0, stripe_table[rec][88]});
+  endtask
+
+  task automatic commit_staged(logic [3:0] hop);
     ring_write(hop, REG_COMMIT, 8'h01);
     for (int i = 0; i < 40; i++) begin
       ring_expect(hop, REG_STATUS, 8'h00, 8'h00);
@@ -424,6 +428,11 @@ module milkweed_dof_pair_tb;
     end
     if (ring_read_data[0] !== 1'b0)
       fail($sformatf("commit at node %0d still pending", hop));
+  endtask
+
+  task automatic configure(logic [3:0] hop, int rec);
+    stage(hop, rec);
+    commit_staged(hop);
   endtask
 
   task automatic wait_clk(int count);
@@ -645,6 +654,15 @@ module milkweed_dof_pair_tb;
           end
         join
         wait_idle();
+
+        // full_width has a column sum 8 LSBs under a rounding step, so an error in a low bit
+        // of the column-pass adder tree reaches the output
+        configure(4'd1, FULL_WIDTH);
+        fork
+          stripe(0, FULL_WIDTH, 1'b1);
+          stripe(1, FULL_WIDTH, 1'b0);
+        join
+        wait_idle();
       end
       "west_reset": begin
         in_valid_percent = '{100, 100};
@@ -666,6 +684,33 @@ module milkweed_dof_pair_tb;
         wait_idle();
         stripe(0, FRAME1_1 + 3, 1'b1);
         stripe(1, STALLS_B, 1'b1);
+        wait_idle();
+      end
+      "east_reset": begin
+        in_valid_percent = '{100, 100};
+        out_ready_percent = '{100, 100};
+        stage(4'd2, FRAME1_1);
+        for (int i = 0; i < 4; i++)
+          stripe(0, FRAME1_1 + i, i == 0);
+        stripe(1, FRAME2_1, 1'b1);
+        stripe(1, STALLS_A, 1'b0);
+
+        // The new set is committed after the frame start, so only the answer after the reset
+        // can make it active. The reset falls inside the last stripe, and the stripe after it
+        // carries no pix_in_sof.
+        wait (in_read[1] > 0);
+        commit_staged(4'd2);
+        wait (in_read[1] >= 130);
+        if (in_read[1] == in_write[1] || in_read[0] == in_write[0])
+          fail("traffic ended before the east reset");
+        fork
+          compute_reset(1);
+          begin
+            ring_expect(4'd1, REG_FOCUS, stripe_table[FRAME1_1][79:72]);
+            ring_expect(4'd2, REG_FOCUS, stripe_table[FRAME1_1][79:72]);
+          end
+        join
+        stripe(1, FRAME1_1 + 1, 1'b0);
         wait_idle();
       end
       "filters_west": run_filters(0, 1);
