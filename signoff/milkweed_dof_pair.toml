@@ -45,11 +45,12 @@ role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
 
 # asynchronous inputs of the copies
+# The resets reach only the copies' reset pins, and the synchronizers stand inside the hardened
+# block, where this level does not look. The macro's own crossings check verifies them.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["p0_rst_n", "p1_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset pin feeds only the two-stage reset synchronizer of its domain inside each copy"
+reason = "each reset pin feeds only a copy's reset pin, behind which the copy's two-stage reset synchronizer of that domain stands; the macro's crossings check verifies that structure"
 
 [[crossing]]
 scheme = "other"
