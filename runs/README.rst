@@ -71,3 +71,21 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - n/a
+   * - `Second sign-off <second_signoff.rst>`_, macro, rebuilt
+     - 8c2131e
+     - SIGNOFF PASS
+     - +154.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,053.5
+   * - `Second sign-off <second_signoff.rst>`_, pair
+     - 8c2131e
+     - SIGNOFF OPEN (three open items)
+     - flat +132.0
+     - 0 (flat)
+     - flat +9.3
+     - 0
+     - 0
+     - n/a

@@ -14,7 +14,7 @@ milkweed_dof,setup_slack_ns,0.154305
 milkweed_dof,synth_cells,47124
 milkweed_dof,timed_endpoints,40513
 milkweed_dof,wire_length_um,659541
-milkweed_dof_pair,bench_cycles,3680
+milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
 milkweed_dof_pair,die_area_um2,138848
@@ -23,7 +23,7 @@ milkweed_dof_pair,exceptions,6
 milkweed_dof_pair,hold_slack_ns,-0.210478
 milkweed_dof_pair,max_delays_ns,6.35
 milkweed_dof_pair,period_ns,1
-milkweed_dof_pair,power_mw,171.588
+milkweed_dof_pair,power_mw,171.593
 milkweed_dof_pair,setup_slack_ns,-0.082068
 milkweed_dof_pair,synth_cells,0
 milkweed_dof_pair,timed_endpoints,2068
