@@ -145,4 +145,5 @@ design.
      - ``clk`` must be high and low for at least 475 ps each. The constraints add the 25 ps of duty
        error to every half-cycle path. The view script raises the minimum pulse width of ``clk`` in
        each Liberty model to 475 ps high and low, and fails if that arc is missing.
-     - *Placement at RMAX 5* (worst half-cycle path +66.9 ps with the added uncertainty)
+     - *Placement at RMAX 5* (worst half-cycle path +66.9 ps with the added uncertainty), *Second
+       sign-off* (the models' minimum pulse width of ``clk``)
