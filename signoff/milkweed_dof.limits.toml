@@ -1,7 +1,7 @@
 # milkweed_dof: the hard macro, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the estimate of 50,000
+cells = 100000                 # twice the estimate of 50,000: the size check is a ceiling, not a target
 
 [limits]
 ir_drop_pct = 2.0              # 2% of the 3% per rail; the pair level has the other 1%
@@ -83,3 +83,8 @@ against = "mean"
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 3.0
+
+# outline at RTL freeze: a 259.2 um square, 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 67200.0
