@@ -6,6 +6,11 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# The thread count enters every stage's key, so a run with another count would redo the whole layout.
+ifneq ($(origin THREADS),file)
+$(error THREADS is pinned in the tools' make include and cannot be set on the command line)
+endif
+
 DESIGN := milkweed_dof
 RMAX ?= 5
 BUILD := build/$(DESIGN)
