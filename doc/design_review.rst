@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work began. Each fi
 case worked through the plan until it fails. R1 to R15 come from the review of the plan, and R16 to R18
 from a second review of the same plan. Bench runs are named by their ``test`` argument, flow runs by
 their record in runs/, and the project's own checks by their make target. ``make pair-timing``,
-``make xprop`` and ``make clock-tree`` have run on stand-in layouts only so far, not on the signed-off
-design.
+``make xprop`` and ``make clock-tree`` ran on the signed-off layout in the run *Second sign-off*.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +87,7 @@ design.
      - not a fault
      - Port budgets count from the mean clock arrival at the registers, so insertion is outside them.
        Flat timing of the pair still checks the real path.
-     - ``make pair-timing``
+     - ``make pair-timing`` (*Second sign-off*: output setup +132 ps at SS in flat timing)
    * - R11
      - A line narrower than 2 x RMAX + 1 has no output column, so the stripe vanishes with its markers
        and the consumer waits for its end.
@@ -99,7 +98,7 @@ design.
      - The bus sideband flip-flops, gated with the data, stay unknown after reset.
      - minor
      - Valid and sideband load every cycle. Only the data is gated.
-     - ``make xprop``
+     - ``make xprop`` (*Second sign-off*, RTL and final netlist)
    * - R13
      - The flip-flop estimate of 6,000 was already reached by the named registers, before the sums and
        the ring.
@@ -119,7 +118,7 @@ design.
      - minor
      - The 350 ps and 80 ps apply from the macro's ``clk`` pin. The pair's split is balanced and
        reported apart.
-     - ``make clock-tree``
+     - ``make clock-tree`` (*Second sign-off*)
    * - R16
      - A compute reset during the third stripe of an eight-stripe frame left the received set in the
        holding register, waiting for a ``pix_in_sof`` that never came, so stripes 4 to 8 ran with reset
