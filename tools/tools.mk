@@ -22,6 +22,3 @@ EQ_WALL_S := 3600
 
 # pinned for every tool that reads it
 export OMP_NUM_THREADS := $(THREADS)
-
-# the line that the layout tool logs for each file it reads, for the pair's input check
-PNR_READ_PATTERN := ^read (\S+) generated-by:
