@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 include tools/tools.mk
+include tools/logs.mk
 
 # The thread count enters every stage's key, so a run with another count would redo the whole layout.
 ifneq ($(origin THREADS),file)
@@ -158,25 +159,74 @@ $(BLOCK_VIEWS)/$(DESIGN)_%.lib: $(BLOCK_VIEWS)/$(DESIGN).lef
 views-commit: views
 	cp $(addprefix $(BLOCK_VIEWS)/,$(VIEW_FILES)) views/
 
-# The pair's layout reads the committed views of the macro, as sign-off and the integrator do:
-# its LEF, and its Liberty model in place of the SRAM's at each corner.
+$(BLOCK_VIEWS)/$(DESIGN).v $(BLOCK_VIEWS)/$(DESIGN).spef: $(BLOCK_VIEWS)/$(DESIGN).lef
+
+# hand-off set: what the integrator receives, in one folder with a manifest of sha256 sums
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_RTL := $(filter-out rtl/$(DESIGN)_pair.v,$(RTL))
+HANDOFF_DOCS := doc/integration.rst doc/interface.rst
+HANDOFF_FILES := $(DESIGN).gds $(VIEW_FILES) $(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN).f $(HANDOFF_RTL) $(HANDOFF_DOCS)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.sha256
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+
+$(addprefix $(HANDOFF)/,$(VIEW_FILES) $(DESIGN).v $(DESIGN).spef): $(HANDOFF)/%: $(BLOCK_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_RTL) $(HANDOFF_DOCS)): $(HANDOFF)/%: %
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the file list is rewritten only when the RTL files change
+$(HANDOFF)/$(DESIGN).f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(HANDOFF_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/$(DESIGN)_physical.v: $(BUILD)/final.odb scripts/handoff_views.tcl
+	@mkdir -p $(@D) $(REPORTS)
+	VIEW=physical OUTPUT=$@ INPUT=$(BUILD)/final.odb $(PNR) -log $(REPORTS)/handoff_physical.log scripts/handoff_views.tcl
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(SDC) scripts/handoff_views.tcl
+	@mkdir -p $(@D) $(REPORTS)
+	VIEW=$* OUTPUT=$@ INPUT=$(BUILD)/final.odb $(PNR) -log $(REPORTS)/handoff_$*.log scripts/handoff_views.tcl
+
+# Files that are no longer part of the set are removed, so that the folder holds the manifest's files alone.
+$(HANDOFF)/manifest.sha256: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	comm -23 <(cd $(HANDOFF) && find . -type f ! -name manifest.sha256 -printf '%P\n' | sort) \
+	  <(printf '%s\n' $(HANDOFF_FILES) | sort) | sed 's|^|$(HANDOFF)/|' | xargs -r rm -v
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > manifest.sha256.new && mv manifest.sha256.new manifest.sha256
+
+# the hand-off pin order against the routed DEF, the LEF abstract and the model of each corner
+.PHONY: pin-order
+pin-order: $(HANDOFF)/manifest.sha256 $(BUILD)/final.odb scripts/check_pin_order.py
+	python3 scripts/check_pin_order.py $(HANDOFF)/$(DESIGN)_pins.csv $(BUILD)/final.def $(HANDOFF)/$(DESIGN).lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+# The pair is built as the integrator builds it, from the hand-off set alone: the macro's LEF, its
+# Liberty model in place of the SRAM's at each corner, its GDS, netlist and parasitics.
 PAIR_STAMPS := $(PAIR_BUILD)/.stamps
 PAIR_REPORTS := $(PAIR_BUILD)/reports
-PAIR_VIEWS := $(addprefix views/,$(VIEW_FILES))
-pair_libs = $(filter-out $(MACRO_LIB),$(1)) views/$(DESIGN)_$(2).lib
+PAIR_VIEWS := $(addprefix $(HANDOFF)/,$(VIEW_FILES))
+PAIR_MACRO_LEF := $(HANDOFF)/$(DESIGN).lef
+PAIR_MACRO_GDS := $(HANDOFF)/$(DESIGN).gds
+pair_libs = $(filter-out $(MACRO_LIB),$(1)) $(HANDOFF)/$(DESIGN)_$(2).lib
 PAIR_ENV := DESIGN=$(PAIR) SDC=$(PAIR_SDC) BUILD=$(PAIR_BUILD) REPORTS=$(PAIR_REPORTS) \
-  NETLIST=$(PAIR_BUILD)/synth.v MACRO_LEF=views/$(DESIGN).lef \
+  NETLIST=$(PAIR_BUILD)/synth.v MACRO_LEF=$(PAIR_MACRO_LEF) \
   LIB_FILES="$(call pair_libs,$(LIB_FILES),ss)" TYPICAL_LIB_FILES="$(call pair_libs,$(TYPICAL_LIB_FILES),tt)" \
   FAST_LIB_FILES="$(call pair_libs,$(FAST_LIB_FILES),ff)"
-
-$(PAIR_VIEWS):
-	@echo "$@ is missing: build the macro's views and run make views-commit"
-	@exit 1
 
 define pair_stage
 pair-$(1): $(PAIR_BUILD)/$(3)
 
-$(PAIR_STAMPS)/$(1).key: $(PAIR_BUILD)/$(2) FORCE
+$(PAIR_STAMPS)/$(1).key: $(PAIR_BUILD)/$(2) $(PAIR_VIEWS) FORCE
 	$$(call key,$(PAIR_BUILD)/$(2) flow/pair_$(1).tcl $(wildcard flow/common/*.tcl) $(PAIR_SDC) $(PAIR_VIEWS) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
 
 $(PAIR_BUILD)/$(3): $(PAIR_STAMPS)/$(1).key
@@ -194,34 +244,51 @@ $(eval $(call pair_stage,route,cts.odb,final.odb))
 # the pair's GDS: its own cells and wires, with each copy taken whole from the macro's GDS
 CELL_GDS := $(foreach lef,$(CELL_LEFS),$(PLATFORM)/gds/$(subst _1x_,_,$(basename $(notdir $(lef)))).gds)
 
-pair: pair-gds pair-picture
+pair: pair-gds pair-picture pair-inputs
 pair-gds: $(PAIR_BUILD)/final.gds
 
-$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.odb $(BUILD)/final.gds flow/pair_gds.py
-	LAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt MACRO_LEF=views/$(DESIGN).lef CELL_GDS="$(CELL_GDS)" \
-	  DEF=$(PAIR_BUILD)/final.def BLOCK_GDS=$(BUILD)/final.gds GDS=$@ klayout -zz -r flow/pair_gds.py
+# the merge logs nothing of what it reads, so its inputs are listed beside it for pair-inputs
+$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.odb $(PAIR_MACRO_GDS) $(PAIR_MACRO_LEF) flow/pair_gds.py
+	printf '%s\n' $(TECH_LEF) $(CELL_LEFS) $(PAIR_MACRO_LEF) $(CELL_GDS) $(PAIR_BUILD)/final.def \
+	  $(PAIR_MACRO_GDS) > $(PAIR_REPORTS)/gds_inputs.txt
+	LAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt MACRO_LEF=$(PAIR_MACRO_LEF) CELL_GDS="$(CELL_GDS)" \
+	  DEF=$(PAIR_BUILD)/final.def BLOCK_GDS=$(PAIR_MACRO_GDS) GDS=$@ klayout -zz -r flow/pair_gds.py
 
 pair-picture: $(PAIR_BUILD)/layout.png
 
-$(PAIR_BUILD)/layout.png: $(PAIR_BUILD)/final.odb flow/picture.tcl
-	MACRO_LEF=views/$(DESIGN).lef PICTURE_DEF=$(PAIR_BUILD)/final.def PICTURE=$@ $(PICTURE) flow/picture.tcl
+$(PAIR_BUILD)/layout.png: $(PAIR_BUILD)/final.odb flow/pair_picture.tcl
+	MACRO_LEF=$(PAIR_MACRO_LEF) PICTURE_DEF=$(PAIR_BUILD)/final.def PICTURE=$@ $(PICTURE) flow/pair_picture.tcl
+
+# Every file that the pair's stages and merge read is the kit's, the pair's own, or one of the
+# hand-off set's. PNR_READ_PATTERN, set in the tools' make include, matches the line that the layout
+# tool logs for each file it reads.
+PAIR_STAGES := floorplan power place cts route
+PAIR_OWN_INPUTS := $(PLATFORM)/ $(PAIR_BUILD)/ $(PAIR_SDC)
+
+.PHONY: pair-inputs
+pair-inputs: $(PAIR_BUILD)/final.gds $(HANDOFF)/manifest.sha256 scripts/check_pair_inputs.tcl
+	tclsh scripts/check_pair_inputs.tcl '$(PNR_READ_PATTERN)' $(HANDOFF) "$(PAIR_OWN_INPUTS)" \
+	  $(foreach stage,$(PAIR_STAGES),$(PAIR_REPORTS)/$(stage).log) $(PAIR_REPORTS)/gds_inputs.txt
 
 # Flat timing of the pair, both copies' netlists with their parasitics, against the timing models at
 # each corner; the boundary paths and clock latency of the two views must agree within 10 ps.
 PAIR_TIMING := $(PAIR_BUILD)/timing
 
-pair-timing: $(PAIR_BUILD)/final.odb $(BLOCK_VIEWS)/$(DESIGN).lef $(PAIR_VIEWS) scripts/pair_timing.tcl scripts/compare_pair_timing.tcl
+pair-timing: $(PAIR_BUILD)/final.odb $(HANDOFF)/manifest.sha256 scripts/pair_timing.tcl scripts/compare_pair_timing.tcl \
+  scripts/check_pair_inputs.tcl
 	@mkdir -p $(PAIR_TIMING)
 	for corner in $(VIEW_CORNERS); do \
 	  for run in "model edge" "flat edge" "flat mean"; do \
 	    set -- $$run; \
-	    CORNER=$$corner TIMING_VIEW=$$1 PORT_REFERENCE=$$2 PAIR_TIMING=$(PAIR_TIMING) SDC=$(PAIR_SDC) VIEWS=views \
-	      BLOCK_NETLIST=$(BLOCK_VIEWS)/$(DESIGN).v BLOCK_SPEF=$(BLOCK_VIEWS)/$(DESIGN).spef \
+	    CORNER=$$corner TIMING_VIEW=$$1 PORT_REFERENCE=$$2 PAIR_TIMING=$(PAIR_TIMING) SDC=$(PAIR_SDC) VIEWS=$(HANDOFF) \
+	      BLOCK_NETLIST=$(HANDOFF)/$(DESIGN).v BLOCK_SPEF=$(HANDOFF)/$(DESIGN).spef \
 	      PAIR_NETLIST=$(PAIR_BUILD)/final.v PAIR_SPEF=$(PAIR_BUILD)/final.spef \
 	      $(PNR) -log $(PAIR_TIMING)/$$1_$$2_$$corner.log scripts/pair_timing.tcl > /dev/null; \
 	    tail -n 1 $(PAIR_TIMING)/$$1_$$2_$$corner.log; \
 	  done; \
 	done
+	tclsh scripts/check_pair_inputs.tcl '$(PNR_READ_PATTERN)' $(HANDOFF) "$(PAIR_OWN_INPUTS)" \
+	  $(foreach corner,$(VIEW_CORNERS),$(foreach run,model_edge flat_edge flat_mean,$(PAIR_TIMING)/$(run)_$(corner).log))
 	tclsh scripts/compare_pair_timing.tcl $(PAIR_TIMING)
 
 # own checks of what sign-off does not measure, on the final layout
@@ -266,7 +333,7 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 # Every level is rebuilt and signed off, then the own checks run on the final layout. All steps run,
 # also after a failure; the failed ones are listed at the end. (A recipe line that names $(MAKE)
 # runs even under make -n, so the sign-off runs stand on lines of their own.)
-OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pair-timing
+OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff: all pair

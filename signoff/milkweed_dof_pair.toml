@@ -9,9 +9,9 @@ gds = "build/milkweed_dof_pair/final.gds"
 
 [[macro]]
 name = "milkweed_dof"
-lef = "views/milkweed_dof.lef"
-gds = "build/milkweed_dof/final.gds"
-lib = { slow = "views/milkweed_dof_ss.lib", typical = "views/milkweed_dof_tt.lib", fast = "views/milkweed_dof_ff.lib" }
+lef = "build/handoff/milkweed_dof.lef"
+gds = "build/handoff/milkweed_dof.gds"
+lib = { slow = "build/handoff/milkweed_dof_ss.lib", typical = "build/handoff/milkweed_dof_tt.lib", fast = "build/handoff/milkweed_dof_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
