@@ -65,4 +65,68 @@ foreach corner {ss tt ff} {
   }
   incr failed [llength $over]
 }
+
+# Paths inside the copies, from the flat run with the budgets as written. The macro's own sign-off
+# hold stands beside them. It is not expected to match to the picosecond, because sign-off extracts
+# its own parasitics.
+set signoff_report build/signoff/milkweed_dof/report.json
+if {[info exists ::env(BLOCK_SIGNOFF_REPORT)]} {
+  set signoff_report $::env(BLOCK_SIGNOFF_REPORT)
+}
+set signoff_text ""
+if {[file readable $signoff_report]} {
+  set channel [open $signoff_report]
+  set signoff_text [read $channel]
+  close $channel
+}
+
+foreach corner {ss tt ff} {
+  set file $reports/pair_internal_mean_$corner.tsv
+  if {![file readable $file]} {
+    puts "$corner: inside the copies: $file is missing"
+    incr failed
+    continue
+  }
+  set channel [open $file]
+  gets $channel
+  set figures {}
+  set paths {}
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] copy item value detail
+    if {$item in {setup_ps hold_ps}} {
+      dict lappend figures $item [list $value $copy]
+      lappend paths [list $copy [string map {_ps ""} $item] $value $detail]
+    } elseif {$item in {endpoints setup_untimed hold_untimed unexplained}} {
+      dict incr figures $item $value
+    }
+  }
+  close $channel
+  set missing [lmap item {setup_ps hold_ps endpoints setup_untimed hold_untimed unexplained} {
+    expr {[dict exists $figures $item] ? [continue] : $item}
+  }]
+  if {[llength $missing]} {
+    puts "$corner: inside the copies: [join $missing {, }] missing in $file"
+    incr failed
+    continue
+  }
+
+  lassign [lindex [lsort -real -index 0 [dict get $figures setup_ps]] 0] setup setup_copy
+  lassign [lindex [lsort -real -index 0 [dict get $figures hold_ps]] 0] hold hold_copy
+  set macro_hold "not found in $signoff_report"
+  if {[regexp "\"hold_slack_func_[string toupper $corner]_ns\":\\s*(\[-0-9.eE+\]+)" $signoff_text -> value]} {
+    set macro_hold [format "%+.1f ps" [expr {$value * 1000}]]
+  }
+  puts [format "%s: inside the copies: setup %+.1f ps (%s), hold %+.1f ps (%s); the macro's own sign-off\
+hold %s" $corner $setup $setup_copy $hold $hold_copy $macro_hold]
+  puts [format "  %d endpoints, %d untimed for setup and %d for hold by exception, %d unexplained" \
+    [dict get $figures endpoints] [dict get $figures setup_untimed] [dict get $figures hold_untimed] \
+    [dict get $figures unexplained]]
+  foreach path [lsort -index 0 $paths] {
+    puts [format "  %-8s %-5s %+7.1f ps  %s" {*}$path]
+  }
+  if {$setup < 0 || $hold < 0 || [dict get $figures unexplained] > 0} {
+    incr failed
+  }
+}
+
 exit [expr {$failed > 0}]

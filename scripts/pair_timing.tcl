@@ -25,7 +25,7 @@ link_design milkweed_dof_pair
 # after reading the constraints; the flat view also runs with the budgets as written.
 set reference $::env(PORT_REFERENCE)
 set ::clock_tree_built [expr {$reference eq "mean"}]
-set ::MODE func
+set ::MODE [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(PAIR_SPEF)
@@ -64,6 +64,134 @@ foreach copy $copies {
       record "link [get_full_name $pin]" $pin
     }
   }
+}
+
+# Register-to-register paths inside each copy, flat view only. Every data pin of a register or SRAM
+# must be a timed endpoint or held constant, and an endpoint that is untimed on one side must owe it
+# to an exception that the constraints state.
+if {$view eq "flat"} {
+  set inside [open $reports/pair_internal_${reference}_$corner.tsv w]
+  puts $inside "copy\titem\tvalue\tdetail"
+
+  # the pins that the port budgets count from (compute and ring in the constraints), with their
+  # clock arrival
+  foreach {clock variable} {clk compute ring_clk ring} {
+    set options [dict create]
+    if {[info exists ::$variable]} {
+      set options [dict create {*}[set ::$variable]]
+    }
+    if {[dict exists $options -reference_pin]} {
+      set pin [dict get $options -reference_pin]
+      with_output_to_variable text { report_arrival $pin }
+      set arrival unknown
+      regexp {\(\S+ \^\) r (\S+)} $text -> arrival
+      puts $inside "pair\treference_$clock\t[get_full_name $pin]\trise arrival $arrival ps"
+    } else {
+      puts $inside "pair\treference_$clock\tclock edge\t"
+    }
+  }
+  set endpoints {}
+  foreach pin [sta::endpoints] {
+    dict set endpoints [get_full_name $pin] $pin
+  }
+  set register_clock_pins [all_registers -clock_pins]
+  set register_data_pins [all_registers -data_pins]
+
+  foreach copy $copies {
+    set prefix [get_full_name $copy]/
+    set clock_pins [lmap pin $register_clock_pins {
+      expr {[string match $prefix* [get_full_name $pin]] ? $pin : [continue]}
+    }]
+    set data_pins [dict create]
+    foreach pin $register_data_pins {
+      set pin_name [get_full_name $pin]
+      if {[string match $prefix* $pin_name]} {
+        dict set data_pins $pin_name $pin
+      }
+    }
+    set counts [dict create endpoints 0 constant 0 other_endpoints 0 unloaded_outputs 0 \
+      setup_untimed 0 hold_untimed 0 unexplained 0]
+    set checks {}
+
+    # data pins: timed or constant
+    dict for {pin_name pin} $data_pins {
+      if {[dict exists $endpoints $pin_name]} continue
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        dict incr counts constant
+      } else {
+        dict incr counts unexplained
+        puts $inside "[get_full_name $copy]\tunexplained_pin\t$pin_name\tneither an endpoint nor constant"
+      }
+    }
+
+    # endpoints of the copy, each timed for setup and hold unless an exception says otherwise
+    dict for {pin_name pin} $endpoints {
+      if {![string match $prefix* $pin_name]} continue
+      if {[get_property $pin direction] ne "input"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+          dict incr counts unexplained
+          puts $inside "[get_full_name $copy]\tunexplained_pin\t$pin_name\tdriven output taken as an endpoint"
+        } else {
+          dict incr counts unloaded_outputs
+        }
+        continue
+      }
+      dict incr counts endpoints
+      lappend checks $pin
+      if {![dict exists $data_pins $pin_name]} {
+        dict incr counts other_endpoints
+      }
+      set late [get_property $pin slack_max]
+      set early [get_property $pin slack_min]
+      if {abs($late) > 1e6} {
+        dict incr counts setup_untimed
+        set path [find_timing_paths -path_delay min -to $pin]
+        set start [expr {[llength $path] ? [get_full_name [get_property $path startpoint]] : ""}]
+        if {[string match {p[01]_scan_in\[*\]} $start]} {
+          set reason "setup cut from the scan input port $start"
+        } else {
+          set reason ""
+        }
+        puts $inside [format "%s\tsetup_untimed_pin\t%s\t%s" [get_full_name $copy] $pin_name \
+          [expr {$reason eq "" ? "no reset, scan input or crossing exception explains it" : $reason}]]
+        if {$reason eq ""} { dict incr counts unexplained }
+      }
+      if {abs($early) > 1e6} {
+        dict incr counts hold_untimed
+        set path [find_timing_paths -path_delay max -to $pin]
+        set start ""
+        if {[llength $path]} {
+          set start [get_full_name [get_property $path startpoint]]
+          set start_clock [get_name [get_property $path startpoint_clock]]
+          set end_clock [get_name [get_property $path endpoint_clock]]
+        }
+        if {$start eq ""} {
+          set reason ""
+        } elseif {[regexp {^(p[01]_|ring_)rst_n$} $start]} {
+          set reason "hold cut from the reset port $start"
+        } elseif {$start_clock ne $end_clock} {
+          set reason "hold cut from $start_clock to $end_clock"
+        } else {
+          set reason ""
+        }
+        puts $inside [format "%s\thold_untimed_pin\t%s\t%s" [get_full_name $copy] $pin_name \
+          [expr {$reason eq "" ? "no reset, scan input or crossing exception explains it" : $reason}]]
+        if {$reason eq ""} { dict incr counts unexplained }
+      }
+    }
+
+    dict for {item value} $counts {
+      puts $inside "[get_full_name $copy]\t$item\t$value\t"
+    }
+    foreach {delay item} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -from $clock_pins -to $checks] 0]
+      puts $inside [format "%s\t%s_ps\t%.2f\t%s to %s" [get_full_name $copy] $item \
+        [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $inside
 }
 
 # the pair's own figures in this view, derates included
