@@ -132,6 +132,13 @@ check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl $(wildcard flow/*.tcl)
 	STAGE=check INPUT=$(CHECK_DB) CHECK_DB=$(CHECK_DB) NETLIST=$(BUILD)/synth.v \
 	  $(PNR) scripts/check_floorplan.tcl
 
+# placed units and SRAMs as a table, for the floorplan's description
+UNIT_DB ?= $(BUILD)/final.odb
+
+.PHONY: unit-boxes
+unit-boxes: $(UNIT_DB) scripts/unit_boxes.tcl
+	UNIT_DB=$(UNIT_DB) $(PNR) scripts/unit_boxes.tcl
+
 # layout picture
 picture: $(BUILD)/layout.png
 
