@@ -300,17 +300,17 @@ Floorplan
 The ten macros take 10 x 2,793 = 27,930 um2. The standard cells of the re-pipelined netlist take
 7,415 um2. At the specification's starting utilization of 54% the core is about 65,500 um2, a square
 of about 256 um. The floorplan script derives the outline from the synthesized area. The figures
-below are from the run *Placement at RMAX 5*.
+below are from the layout of the run *Second sign-off*.
 
 =============================  ======================================
 Item                           Value
 =============================  ======================================
-die                            258.12 um square
+die                            259.2 um square (67,184.6 um2)
 core                           255.96 um square
 starting utilization           53.9% (the specification's 54%)
 channel of a mirrored pair     23.54 um
 channel of the odd column      15.82 um
-central street                 26.8 um
+central street                 18.67 um
 lowest edge of the columns     y = 88.8 um
 =============================  ======================================
 
@@ -322,9 +322,26 @@ mirrored pair, SRAMs 6 to 9. The five columns take 166.25 um of the width, and t
 central street share the rest. The falling-edge input registers, the read capture registers and the
 color selects sit in the channels, each channel a fence for the registers of its macros.
 
-The central street between the banks holds the vertical filter and the pass-through register column.
-The band below the columns, about 88 um high, holds the input stage and row pass (south-west), the
-output stage and FIFO (south, near the output pins) and the ring node.
+The band below the columns, 87.7 um high and as wide as the core, holds the logic of every unit
+except the bank registers. The column pass cannot stand in the central street. The street's rows
+hold 2,417 um2 between the macro halos, while the column pass takes about 4,300 um2 of cells. It is
+placed in the band below the east half of bank 0 and the street, under the registers that drive its
+704-bit tap bus (ten stored rows and the live row, 64 bits each). A region that held only the first
+stage of the column pass in the street lost 48 ps of setup slack at placement, because the digit
+nets, which fan out over the whole product tree, then became the long wires (run *Street region*).
+
+The row pass fills the band below bank 1. Its results reach the write registers of both banks with
+more than 300 ps to spare. The input stage and the configuration crossing are placed in the south,
+west of the centre and near the pixel input pins, the output stage and its FIFO at the south edge
+near the pixel output pins, and the ring node beside the crossing.
+
+The central street holds the pass-through register column, so that the paths from pin to register
+and from register to pin are each about half the die width. In the layout of the run *Second
+sign-off*, 193 of the 264 bus registers stand in the street and most of the others in the band just
+below it. The placer keeps the column there by timing alone, without a region, and the few registers
+that it places near the west edge still meet the bus budgets. ``make unit-boxes`` tabulates the
+placed bounding box, centre and cell area of every unit, and the run *Closing sign-off* records the
+table.
 
 Pins
 ~~~~

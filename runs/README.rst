@@ -89,3 +89,12 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - n/a
+   * - `Street region <street_region.rst>`_, base / guide / street
+     - 8c2131e
+     - placement
+     - +9.9 / +51.6 / -38.4
+     - 0 / 0 / -233.9
+     - -
+     - 0 / 0 / 0 (trial route)
+     - -
+     - 36,872 / 36,929 / 36,981 (design area)
