@@ -97,4 +97,4 @@ dash means the stage was not reached. The records beside this file give the caus
      - -
      - 0 / 0 / 0 (trial route)
      - -
-     - 36,872 / 36,929 / 36,981 (design area)
+     - 8,942 / 8,999 / 9,051
