@@ -415,7 +415,7 @@ early: $(BUILD)/scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/scan_stitch.def
 
 early-pair: $(PAIR_BUILD)/synth.v
-	signoff run signoff/$(PAIR).toml -j $(THREADS) --early $(PAIR_BUILD)/synth.v
+	signoff run signoff/$(PAIR).toml -j $(THREADS) -D macro_views=views --early $(PAIR_BUILD)/synth.v
 
 ci:
 	scripts/ci.sh signoff-ci check-generated ci-flow check-floorplan sdc-check eq early early-pair

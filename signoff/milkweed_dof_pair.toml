@@ -2,6 +2,11 @@ include = "signoff/milkweed_dof_pair.limits.toml"
 design = "designs/milkweed_dof_pair.json"
 cells = 300                    # the pair's own port buffers and clock split
 
+# The macro's views come from the hand-off set. An early run, before the macro is laid out, reads the
+# committed copies, which sign-off keeps equal to the built ones (-D macro_views=views).
+[vars]
+macro_views = "build/handoff"
+
 [files]
 synth = "build/milkweed_dof_pair/synth.v"
 def = "build/milkweed_dof_pair/final.def"
@@ -9,9 +14,9 @@ gds = "build/milkweed_dof_pair/final.gds"
 
 [[macro]]
 name = "milkweed_dof"
-lef = "build/handoff/milkweed_dof.lef"
+lef = "$macro_views/milkweed_dof.lef"
 gds = "build/handoff/milkweed_dof.gds"
-lib = { slow = "build/handoff/milkweed_dof_ss.lib", typical = "build/handoff/milkweed_dof_tt.lib", fast = "build/handoff/milkweed_dof_ff.lib" }
+lib = { slow = "$macro_views/milkweed_dof_ss.lib", typical = "$macro_views/milkweed_dof_tt.lib", fast = "$macro_views/milkweed_dof_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
