@@ -62,7 +62,7 @@ SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB
 .PHONY: all synth floorplan macros pins power scan_swap global_place scan_stitch detail_place repair
 .PHONY: place ci-flow eq trial-rmax sdc-check check-floorplan picture early signoff-ci ci clean FORCE
 .PHONY: synth-pair early-pair check-generated cts route eco fill final gds views views-commit
-.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff
+.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff proofs
 .PHONY: pair-floorplan pair-power pair-place pair-cts pair-route pair-gds pair-picture
 FORCE:
 
@@ -340,7 +340,7 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 # Every level is rebuilt and signed off, then the own checks run on the final layout. All steps run,
 # also after a failure; the failed ones are listed at the end. (A recipe line that names $(MAKE)
 # runs even under make -n, so the sign-off runs stand on lines of their own.)
-OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing
+OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing proofs
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff: all pair
@@ -352,6 +352,23 @@ signoff: all pair
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/final.odb || echo "$$check" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# Proofs that the surviving mutants change no port, and that the configuration crossing never reaches
+# the cycle in which its answered flag decides. Every task must end in PASS. Task tap_seen is left
+# out, because the same model once passed in three minutes and once had not ended after thirty.
+FORMAL := build/formal
+MUTANT_PROOFS := class_keep row_valid
+
+proofs: $(RTL) $(wildcard tests/mutants/*)
+	@mkdir -p $(FORMAL)
+	status=0; pids=""; \
+	for task in $(MUTANT_PROOFS); do \
+	  sby -f -d $(FORMAL)/$$task tests/mutants/mutant_observers.sby $$task > $(FORMAL)/$$task.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	sby -f -d $(FORMAL)/answered tests/mutants/answered_window.sby prove > $(FORMAL)/answered.log 2>&1 & pids="$$pids $$!"; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for task in $(MUTANT_PROOFS) answered; do tail -n 1 $(FORMAL)/$$task.log; done; \
+	exit $$status
 
 # equivalence of the last netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/scan_stitch.v

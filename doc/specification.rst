@@ -84,7 +84,10 @@ Line buffer
 Each slot reads all 2 x RMAX SRAMs at address oc and captures the words on the rising edge beside each
 macro. The SRAM model drives X when the macro is not selected, so the outputs are never used after the
 capture cycle. The arriving row is written into SRAM (i mod 2 x RMAX) after its read in the same slot,
-so the read returns row i - 2 x RMAX, which tap d = 0 still needs.
+so the read returns row i - 2 x RMAX, which tap d = 0 still needs. A macro is selected only on the
+edge of a slot's read and on the edge of its row's write. Slots are at least three cycles apart, so
+the edge after a read never selects a macro, and the SRAM model of the testbench fails a run in
+which it does.
 
 Every SRAM input is launched by a falling-edge register in the bank's channel, which meets the macro's
 50 ps hold without hold buffers. The write word and address are first registered on the rising edge
@@ -537,26 +540,61 @@ of the west copy in mid-traffic, a reset of the east copy inside a frame whose n
 after the frame start, filtering work with stalls, drains and short stripes on each copy in turn,
 and both ring nodes.
 
-The sign-off command measures coverage and mutants. The following weaknesses are known:
+The sign-off command measures coverage and mutants. The mutants that survived the benches are listed
+below with a check that catches each or a proof that it changes no port, where one exists. The proofs
+run on the RTL from the compute reset and from any power-up state. The configuration crossing, the
+SRAMs and the clock gates are cut out, and their outputs are free in every cycle. Each proof shows,
+for the unchanged RTL, that the registers through which the mutation acts are never read while they
+differ from the original's. That these registers are the only path from the mutated term to a port
+follows from the RTL by inspection. Each proof has a stricter task that fails, which shows that the
+property can fail, and a task that covers the case in question.
 
-* Two control mutants of the macro survive: ``class_keep`` stuck at 1 in ``dof_input`` and the
-  ``row_valid`` phase term stuck at 1 in ``dof_hfilt``. A lock-step comparison of the original RTL
-  and each mutant over 2.6 million cycles of random traffic (narrow stripes, marker errors, stray
-  pixels, bypass, stalls, compute resets) gave identical port traces in every cycle. Discarded pixels
-  leave the row window before the next stripe's first output, and the extra loads of the row-pass
-  capture registers fall in cycles whose values no reader samples.
-* The ``answered`` flag of the configuration crossing matters only when the request and acknowledge
-  synchronizers resolve in opposite directions, a window of about 2 ns that no bench run reaches.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Mutant
+     - Level
+     - Answer
+   * - ``class_keep`` stuck at 1 in the issue term of ``dof_input``
+     - macro
+     - Proved (task ``class_keep``). A pixel outside a stripe is issued instead of dropped and
+       shifts the row window and the bin chain. Every slot pixel finds the last ten shifts free of
+       such pixels, and none shifts during the three samples of a slot pixel.
+   * - The phase term of ``row_valid`` stuck at 1 in ``dof_hfilt``
+     - macro
+     - Proved (task ``row_valid``). The red capture registers also load in idle cycles. No SRAM
+       write, and no red sample of the live row that a tap selects, reads them after such a load.
+   * - Bit 2 of ``tap_seen`` stuck at 1 in the top-edge term of tap 5 of ``dof_input``
+     - pair
+     - Not settled. ``tap_sel`` differs while one to three lines of a stripe have been seen, and
+       the line buffer should never take a differing ``tap_sel`` on an output slot. Task
+       ``tap_seen`` passed once in 170 s, but a second run of the same model was stopped undecided
+       after 30 minutes, so the mutant stays a survivor and ``make proofs`` leaves the task out.
+   * - The chip enable of an SRAM stuck at 1
+     - pair
+     - Caught by every run of both benches (``test=east_reset`` in the sign-off draw). The SRAM
+       model fails a run in which a macro is selected on the edge after a read, which the schedule
+       of the line buffer never does.
+
+The proofs run from the project root as ``sby -f -d build/formal/NAME
+tests/mutants/mutant_observers.sby NAME``, with NAME the task, and the mutations are kept as patches
+in ``tests/mutants/``. The equivalence checker was tried first (``tools/eq_mutants.sh``, which proves
+the synthesized netlist equal to the mutated RTL). It found no relation between the registers of
+``class_keep`` and ``tap_seen`` within its budget, and it reports the write data that ``row_valid``
+changes in idle cycles as a difference, because it compares the SRAMs at their pins.
+
+Two further weaknesses are known:
+
+* The ``answered`` flag of the configuration crossing decides a launch only in a cycle in which the
+  ring side is idle, sees need high and has already answered since need rose. A proof (``sby -f -d
+  build/formal/answered tests/mutants/answered_window.sby prove``) shows that this cycle never comes
+  from any power-up state, with ``ring_clk`` at most an eighth of the ``clk`` frequency at any
+  phase, while each reset is held for at least five ``ring_clk`` edges. Task ``reach`` finds an
+  answer under the same conditions, and with a reset of one edge (task ``short_reset``) the cycle is
+  reached. No bench run can therefore reach it, and the benches pass with the flag taken out.
 * The SRAM model has a typical timing view only, and its power is counted at 3 mW. Timing figures on
   paths through the SRAM and the IR-drop figures are estimates.
-* Two mutants survive the pair bench with no effect at the pair's ports. With an SRAM's chip enable
-  stuck at 1 the macro also reads in idle cycles, but the read capture register loads only in the
-  cycle after a commanded read, when the enable is high anyway, so only the SRAM's power changes.
-  With bit 2 of ``tap_seen`` stuck at 1 in the top-edge term of tap 5 of ``dof_input``, the term
-  differs only while one to three lines of a stripe have been seen. Such lines produce no output,
-  and the line buffer takes the tap selection into its held copy only on output slots, so the first
-  output line's selection replaces it before any output uses it. Both mutations were also applied by
-  hand and the pair and macro benches passed, which supports the argument but is no proof.
 
 Own checks outside the sign-off command cover the scan shift through every chain (``make
 scan-shift``), a four-state reset simulation of the RTL and netlist (``make xprop``), the SLVT share

@@ -10,6 +10,25 @@ module fakeram7_256x256 (
   reg [255:0] memory [0:255];
   integer     word;
 
+  // A macro is selected only for the read of a slot and for the write of its arriving row, and
+  // slots are at least three cycles apart, so the edge after a read never selects it. Only the
+  // functional benches check this, which name their run with +test=, and only from the 100th edge,
+  // when their first reset has acted. The scan shift drives the enables from the chains.
+  reg         check_select = 1'b0;
+  integer     edge_count = 0;
+  reg         read_before = 1'b0;
+
+  initial
+    check_select = $test$plusargs("test=");
+
+  always @(posedge clk) begin
+    if (edge_count < 100)
+      edge_count <= edge_count + 1;
+    else if (check_select && read_before && ce_in !== 1'b0)
+      $error("%m selected on the edge after a read");
+    read_before <= ce_in === 1'b1 && we_in === 1'b0;
+  end
+
   // An unknown address or write enable with the macro selected can touch any word, so the
   // whole array is lost. Read data is unknown after every edge that does not read.
   always @(posedge clk) begin
