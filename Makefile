@@ -338,8 +338,9 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 	exit $$status
 
 # Every level is rebuilt and signed off, the macro at the release bars and the pair, whose open items
-# are the sign-off command's, without them. SIGNOFF_FLAGS=--record writes the figures into
-# runs/signoff.csv. The own checks then run on the final layout. All steps run,
+# are the sign-off command's, without them. SIGNOFF_FLAGS=--record writes the pair's figures into
+# runs/signoff.csv; a release run cannot record, so the macro's are written by a run of their own
+# (signoff run signoff/milkweed_dof.toml --record). The own checks then run on the final layout. All steps run,
 # also after a failure; the failed ones are listed at the end. (A recipe line that names $(MAKE)
 # runs even under make -n, so the sign-off runs stand on lines of their own.)
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing proofs
@@ -348,7 +349,7 @@ SIGNOFF_FAILED := build/signoff/failed.txt
 signoff: all pair
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release $(SIGNOFF_FLAGS) || echo "signoff $(DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release || echo "signoff $(DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run signoff/$(PAIR).toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo "signoff $(PAIR)" >> $(SIGNOFF_FAILED)
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/final.odb || echo "$$check" >> $(SIGNOFF_FAILED); \
