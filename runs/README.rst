@@ -98,3 +98,21 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0 / 0 / 0 (trial route)
      - -
      - 8,942 / 8,999 / 9,051
+   * - `Closing sign-off <closing_signoff.rst>`_, macro, release run
+     - 8c2131e
+     - SIGNOFF PASS (release bars)
+     - +154.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,053.5
+   * - `Closing sign-off <closing_signoff.rst>`_, pair
+     - 8c2131e
+     - SIGNOFF OPEN (three tool items); release run fails on them
+     - flat +132.0
+     - 0 (flat)
+     - flat +9.3
+     - 0
+     - 0
+     - n/a
