@@ -9,7 +9,7 @@ in *milkweed-dof interface*, and the design, floorplan and budgets in *milkweed-
 
 The project's own pair, ``milkweed_dof_pair``, is built the way the integrator builds the row: two
 copies abutted in R0 over a strip of standard-cell rows, from the hand-off set alone (see Hand-off
-set). Figures below come from the run *Second sign-off* unless a table says otherwise.
+set). Figures below come from the run *Closing sign-off* of release 1.0 unless a table says otherwise.
 
 Placement and orientation
 -------------------------
@@ -293,7 +293,7 @@ FF       0.53                         0.09 ps or less             0
 
 The differences are model minus flat on 2,068 boundary figures a corner (ports of the pair and
 links between the copies), against a limit of 10 ps, from ``make pair-timing`` on the layout of
-*Second sign-off* read from the hand-off set. The resets are shown but not compared, because
+*Closing sign-off* read from the hand-off set. The resets are shown but not compared, because
 their bound from the pin is a maximum delay that a model cannot carry.
 
 What the hand-off does not model
