@@ -357,10 +357,9 @@ signoff: all pair
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # Proofs that the surviving mutants change no port, and that the configuration crossing never reaches
-# the cycle in which its answered flag decides. Every task must end in PASS. Task tap_seen is left
-# out, because the same model once passed in three minutes and once had not ended after thirty.
+# the cycle in which its answered flag decides. Every task must end in PASS.
 FORMAL := build/formal
-MUTANT_PROOFS := class_keep row_valid
+MUTANT_PROOFS := class_keep row_valid tap_seen
 
 proofs: $(RTL) $(wildcard tests/mutants/*)
 	@mkdir -p $(FORMAL)

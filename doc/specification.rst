@@ -567,10 +567,8 @@ property can fail, and a task that covers the case in question.
        write, and no red sample of the live row that a tap selects, reads them after such a load.
    * - Bit 2 of ``tap_seen`` stuck at 1 in the top-edge term of tap 5 of ``dof_input``
      - pair
-     - Not settled. ``tap_sel`` differs while one to three lines of a stripe have been seen, and
-       the line buffer should never take a differing ``tap_sel`` on an output slot. Task
-       ``tap_seen`` passed once in 170 s, but a second run of the same model was stopped undecided
-       after 30 minutes, so the mutant stays a survivor and ``make proofs`` leaves the task out.
+     - Proved (task ``tap_seen``). ``tap_sel`` differs while one to three lines of a stripe have
+       been seen, and the line buffer never takes a differing ``tap_sel`` on an output slot.
    * - The chip enable of an SRAM stuck at 1
      - pair
      - Caught by every run of both benches (``test=east_reset`` in the sign-off draw). The SRAM
@@ -579,7 +577,10 @@ property can fail, and a task that covers the case in question.
 
 The proofs run from the project root as ``sby -f -d build/formal/NAME
 tests/mutants/mutant_observers.sby NAME``, with NAME the task, and the mutations are kept as patches
-in ``tests/mutants/``. The equivalence checker was tried first (``tools/eq_mutants.sh``, which proves
+in ``tests/mutants/``. The prover runs without its anytime schedule, which the proof runner turns on
+by default and which times out each frame by the wall clock. With that schedule, task ``tap_seen``
+passed in one run and was stopped undecided after 30 minutes in another, on the same model. Without
+it, every proof does the same work in each run, and each task is stopped as failed after 30 minutes. The equivalence checker was tried first (``tools/eq_mutants.sh``, which proves
 the synthesized netlist equal to the mutated RTL). It found no relation between the registers of
 ``class_keep`` and ``tap_seen`` within its budget, and it reports the write data that ``row_valid``
 changes in idle cycles as a difference, because it compares the SRAMs at their pins.
