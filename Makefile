@@ -437,7 +437,7 @@ early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/$(PAIR).toml -j $(THREADS) -D macro_views=views --early $(PAIR_BUILD)/synth.v
 
 ci:
-	scripts/ci.sh signoff-ci check-generated ci-flow check-floorplan sdc-check eq early early-pair
+	scripts/ci.sh signoff-ci check-generated proofs ci-flow check-floorplan sdc-check eq early early-pair
 
 clean:
 	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq
