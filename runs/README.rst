@@ -116,3 +116,21 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - n/a
+   * - `Record run <record_run.rst>`_, macro
+     - 8c2131e
+     - SIGNOFF PASS, record written unchanged
+     - +154.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,053.5
+   * - `Record run <record_run.rst>`_, pair
+     - 8c2131e
+     - SIGNOFF OPEN (three tool items), record written unchanged
+     - flat +132.0
+     - 0 (flat)
+     - flat +9.3
+     - 0
+     - 0
+     - n/a
