@@ -541,13 +541,15 @@ after the frame start, filtering work with stalls, drains and short stripes on e
 and both ring nodes.
 
 The sign-off command measures coverage and mutants. The mutants that survived the benches are listed
-below with a check that catches each or a proof that it changes no port, where one exists. The proofs
-run on the RTL from the compute reset and from any power-up state. The configuration crossing, the
-SRAMs and the clock gates are cut out, and their outputs are free in every cycle. Each proof shows,
-for the unchanged RTL, that the registers through which the mutation acts are never read while they
-differ from the original's. That these registers are the only path from the mutated term to a port
-follows from the RTL by inspection. Each proof has a stricter task that fails, which shows that the
-property can fail, and a task that covers the case in question.
+below with a check that catches each or a proof that it changes no port, where one exists. The
+proofs run on the RTL from the compute reset and from any power-up state. The configuration
+crossing, the SRAMs and the clock gates are cut out, and their outputs are free in every cycle. No
+register behind a clock gate is left in any proof's model, because the proof runner stops with an
+error on a register clocked from a free signal. Each proof shows, for the unchanged RTL, that the
+registers through which the mutation acts are never read while they differ from the original's. That
+these registers are the only path from the mutated term to a port follows from the RTL by
+inspection. Each proof has a stricter task that fails, which shows that the property can fail, and a
+task that covers the case in question.
 
 .. list-table::
    :header-rows: 1

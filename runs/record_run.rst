@@ -91,11 +91,18 @@ The task ``tap_seen_strict``, which also takes slots that are not output slots, 
 it should, and ``tap_seen_reach`` reaches a differing select register on a slot at step 79, so the
 property is neither empty nor unreachable.
 
+The clock gates are cut with a free output. A register clocked from a free signal stops the proof
+runner with an error ("derived clocks are only supported with clk2fflogic", seen on a test design of
+a few lines), and no model of the four tasks refers to the free output, so no register behind a
+clock gate takes part in any proof.
+
 Not run or not closed
 ---------------------
 
 * The pair is not signed off. Its three ``tool:`` rows stay open, and ``make pair-timing`` stands
   in for its slack.
 * The link from the proved registers to the ports is argued from the RTL, not proved.
+* ``.ci/run`` in a fresh clone with an empty HOME ended "ci: 9 passed, 0 failed" at ``c694f3a``,
+  with ``make proofs`` among its steps (62 s).
 * The own checks other than ``make proofs`` were not run again. Their last results on this layout
   are those of the run *Closing sign-off*.
