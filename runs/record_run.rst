@@ -96,13 +96,14 @@ runner with an error ("derived clocks are only supported with clk2fflogic", seen
 a few lines), and no model of the four tasks refers to the free output, so no register behind a
 clock gate takes part in any proof.
 
+``.ci/run`` in a fresh clone with an empty HOME ended "ci: 9 passed, 0 failed" at ``c694f3a``,
+with ``make proofs`` among its steps (62 s).
+
 Not run or not closed
 ---------------------
 
 * The pair is not signed off. Its three ``tool:`` rows stay open, and ``make pair-timing`` stands
   in for its slack.
 * The link from the proved registers to the ports is argued from the RTL, not proved.
-* ``.ci/run`` in a fresh clone with an empty HOME ended "ci: 9 passed, 0 failed" at ``c694f3a``,
-  with ``make proofs`` among its steps (62 s).
 * The own checks other than ``make proofs`` were not run again. Their last results on this layout
   are those of the run *Closing sign-off*.
