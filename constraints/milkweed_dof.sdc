@@ -7,11 +7,19 @@ if {[info exists ::MODE]} {
     set mode $::env(MODE)
 }
 
+# A speed grade gives the functional period of clk in CLOCK_PERIOD (ps); release 1.0 runs at 1,000 ps.
+set compute_period 1000
+if {[info exists ::CLOCK_PERIOD]} {
+    set compute_period $::CLOCK_PERIOD
+} elseif {[info exists ::env(CLOCK_PERIOD)]} {
+    set compute_period $::env(CLOCK_PERIOD)
+}
+
 # clocks
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1000
+    set clk_period $compute_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -22,12 +30,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# clk may stay high or low for as little as 475 ps, so paths between its two edges (the SRAM
-# input registers) carry the 25 ps of duty-cycle error on top of the uncertainty.
-set_clock_uncertainty -setup 55 -rise_from clk -fall_to clk
-set_clock_uncertainty -setup 55 -fall_from clk -rise_to clk
-set_clock_uncertainty -hold 33 -rise_from clk -fall_to clk
-set_clock_uncertainty -hold 33 -fall_from clk -rise_to clk
+# clk may stay high or low for as little as 47.5% of its functional period, so paths between its
+# two edges (the SRAM input registers) carry that duty-cycle error (25 ps at 1.0 GHz) on top of the
+# uncertainty.
+set duty_error [expr {0.025 * $compute_period}]
+set_clock_uncertainty -setup [expr {30 + $duty_error}] -rise_from clk -fall_to clk
+set_clock_uncertainty -setup [expr {30 + $duty_error}] -fall_from clk -rise_to clk
+set_clock_uncertainty -hold [expr {8 + $duty_error}] -rise_from clk -fall_to clk
+set_clock_uncertainty -hold [expr {8 + $duty_error}] -fall_from clk -rise_to clk
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -66,9 +76,10 @@ if {$mode eq "shift"} {
     set pixel_budget 4000
     set scan_budget 4000
 } else {
-    set bus_budget 500
-    set pixel_budget 350
-    set scan_budget 350
+    # half the period for the bus (the abutted twin), 35% for the other compute-clock ports
+    set bus_budget [expr {$compute_period / 2.0}]
+    set pixel_budget [expr {0.35 * $compute_period}]
+    set scan_budget $pixel_budget
 }
 
 # pass-through bus
@@ -125,15 +136,15 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # Each reset is asynchronous and enters a synchronizer in its own domain, so it is bounded, not
 # timed to its clock. The bound leaves one compute-clock period from its pin to that synchronizer.
-set_max_delay [expr {$pixel_budget + 1000}] -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay [expr {$ring_budget + 1000}] -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay [expr {$pixel_budget + $compute_period}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$ring_budget + $compute_period}] -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings
 # The configuration set and status cross under a four-phase handshake with two-stage synchronizers,
 # so no period applies between the clocks. Each crossing is held to one compute-clock period, which
 # settles the data before its synchronized request or acknowledge is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $compute_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -26,6 +26,11 @@ foreach inst [$block getInsts] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_side [expr {sqrt(($macro_area + $cell_area) / $utilization)}]
+
+# A speed grade keeps the outline of release 1.0 and gives its core's side instead.
+if {[info exists ::env(CORE_SIDE_UM)]} {
+  set core_side $::env(CORE_SIDE_UM)
+}
 set rows [expr {int(round($core_side / $row_height))}]
 set core_side [expr {$rows * $row_height}]
 

@@ -36,6 +36,9 @@ def read_order(path):
     pins = {}
     indices = {}
     with open(path) as source:
+        title = source.readline()
+        if not title.startswith("#"):
+            sys.exit(f"{path}: no title line")
         for row in csv.DictReader(source):
             pins[row["pin"]] = (row["edge"], float(row["offset_um"]), row["layer"], row["direction"])
             indices.setdefault(row["edge"], []).append((int(row["index"]), float(row["offset_um"]), row["pin"]))
