@@ -14,7 +14,16 @@ endif
 
 DESIGN := milkweed_dof
 RMAX ?= 5
-BUILD := build/$(DESIGN)
+
+# A speed grade builds the same RTL at another clock, with its settings in flow/grades/GRADE.mk and
+# a sign-off level of its own. Without GRADE, make builds the 1.0 GHz macro of release 1.0.
+GRADE ?=
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+GRADE_SETTINGS :=
+ifneq ($(GRADE),)
+include flow/grades/$(GRADE).mk
+endif
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/.stamps
 REPORTS := $(BUILD)/reports
 SDC := constraints/$(DESIGN).sdc
@@ -46,7 +55,7 @@ TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
 # xp cells are barred as in the kit's own flow, for pin access.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* SDF* ICG*
 
-export DESIGN RMAX BUILD REPORTS SDC PLATFORM TECH_LEF CELL_LEFS MACRO_LEF MACRO_LIB
+export DESIGN LEVEL RMAX BUILD REPORTS SDC PLATFORM TECH_LEF CELL_LEFS MACRO_LEF MACRO_LIB
 export LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES DONT_USE THREADS EQ_REF EQ_TOOL EQ_WALL_S
 
 # A stage reruns when the content of its inputs changes. Its key file holds their hashes and is
@@ -57,12 +66,12 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB_FILES)
+SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB_FILES)$(if $(GRADE), $(GRADE_SETTINGS))
 
 .PHONY: all synth floorplan macros pins power scan_swap global_place scan_stitch detail_place repair
 .PHONY: place ci-flow eq trial-rmax sdc-check check-floorplan picture early signoff-ci ci clean FORCE
 .PHONY: synth-pair early-pair check-generated cts route eco fill final gds views views-commit
-.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff proofs
+.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff proofs early-synth signoff-ci-grades early-grades
 .PHONY: pair-floorplan pair-power pair-place pair-cts pair-route pair-gds pair-picture
 FORCE:
 
@@ -81,7 +90,8 @@ $(BUILD)/synth.v: $(STAMPS)/synth.key
 
 # the pair above the hardened macro, which it reads for its ports only
 PAIR := $(DESIGN)_pair
-PAIR_BUILD := build/$(PAIR)
+PAIR_LEVEL := $(LEVEL)_pair
+PAIR_BUILD := build/$(PAIR_LEVEL)
 PAIR_SDC := constraints/$(PAIR).sdc
 
 synth-pair: $(PAIR_BUILD)/synth.v
@@ -148,6 +158,7 @@ $(BUILD)/layout.png: $(BUILD)/final.odb flow/picture.tcl
 # hand-off views: abstract, pin order, netlist, parasitics and constraints, then one Liberty
 # model a corner, each in a session of its own
 BLOCK_VIEWS := $(BUILD)/views
+COMMITTED_VIEWS := views$(if $(GRADE),/$(GRADE))
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv
 
@@ -164,12 +175,13 @@ $(BLOCK_VIEWS)/$(DESIGN)_%.lib: $(BLOCK_VIEWS)/$(DESIGN).lef
 
 # the views that the pair and the integrator use are committed
 views-commit: views
-	cp $(addprefix $(BLOCK_VIEWS)/,$(VIEW_FILES)) views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(BLOCK_VIEWS)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
 
 $(BLOCK_VIEWS)/$(DESIGN).v $(BLOCK_VIEWS)/$(DESIGN).spef: $(BLOCK_VIEWS)/$(DESIGN).lef
 
 # hand-off set: what the integrator receives, in one folder with a manifest of sha256 sums
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(if $(GRADE),_$(GRADE))
 HANDOFF_MODES := func shift
 HANDOFF_RTL := $(filter-out rtl/$(DESIGN)_pair.v,$(RTL))
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst
@@ -306,7 +318,7 @@ SCAN_NETLIST ?= $(BUILD)/final.v
 XPROP_NETLIST ?= $(BUILD)/final.v
 SLVT_INPUT ?= $(BUILD)/final.def
 CLOCK_DB ?= $(BUILD)/final.odb
-CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CLOCK_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
 
 # scan shift through every chain, lengths and inversions traced from the netlist
 scan-shift: $(SCAN_NETLIST) scripts/cell_models.py scripts/scan_chains.py tb/scan_shift_tb.sv
@@ -337,24 +349,43 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 	done; \
 	exit $$status
 
-# Every level is rebuilt and signed off, the macro at the release bars and the pair, whose open items
-# are the sign-off command's, without them. SIGNOFF_FLAGS=--record writes the pair's figures into
-# runs/signoff.csv; a release run cannot record, so the macro's are written by a run of their own
-# (signoff run signoff/milkweed_dof.toml --record). The own checks then run on the final layout. All steps run,
-# also after a failure; the failed ones are listed at the end. (A recipe line that names $(MAKE)
-# runs even under make -n, so the sign-off runs stand on lines of their own.)
-OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing proofs
+# Every level of every grade is rebuilt and signed off, each macro at the release bars and each pair,
+# whose open items are the sign-off command's, without them. SIGNOFF_FLAGS=--record writes the pairs'
+# figures into runs/signoff.csv; a release run cannot record, so the macros' are written by runs of
+# their own (signoff run signoff/LEVEL.toml --record). The own checks then run on each final layout.
+# All steps run, also after a failure; the failed ones are listed at the end. (A recipe line that
+# names $(MAKE) runs even under make -n, so the sign-off runs stand on lines of their own.)
+SIGNOFF_GRADES := 1200mhz
+OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing proofs $(if $(GRADE),pin-order-release)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-signoff: all pair
+signoff:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release || echo "signoff $(DESIGN)" >> $(SIGNOFF_FAILED)
-	signoff run signoff/$(PAIR).toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo "signoff $(PAIR)" >> $(SIGNOFF_FAILED)
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/final.odb || echo "$$check" >> $(SIGNOFF_FAILED); \
+	$(MAKE) --no-print-directory signoff-level || echo "$(LEVEL) build" >> $(SIGNOFF_FAILED)
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-level || echo "$(DESIGN)_$$grade build" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# one grade: its macro and pair, then its own checks
+.PHONY: signoff-level
+signoff-level: all pair
+	@mkdir -p build/signoff
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --release || echo "signoff $(LEVEL)" >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(PAIR_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo "signoff $(PAIR_LEVEL)" >> $(SIGNOFF_FAILED)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/final.odb || echo "$(LEVEL) $$check" >> $(SIGNOFF_FAILED); \
+	done
+
+# A grade drops into the row of release 1.0, so its pin order must be that of release 1.0's committed
+# view, line for line after the title.
+.PHONY: pin-order-release
+PIN_ORDER ?= $(BLOCK_VIEWS)/$(DESIGN)_pins.csv
+
+pin-order-release: $(PIN_ORDER)
+	@cmp <(tail -n +2 views/$(DESIGN)_pins.csv) <(tail -n +2 $<) \
+	  && echo "pin order of $(LEVEL) equals release 1.0's ($$(tail -n +2 $< | wc -l) lines)"
 
 # Proofs that the surviving mutants change no port, and that the configuration crossing never reaches
 # the cycle in which its answered flag decides. Every task must end in PASS.
@@ -431,13 +462,39 @@ signoff-ci:
 	exit $$status
 
 early: $(BUILD)/scan_stitch.odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/scan_stitch.def
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/scan_stitch.def
+
+early-synth: $(BUILD)/synth.v
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/synth.v
 
 early-pair: $(PAIR_BUILD)/synth.v
-	signoff run signoff/$(PAIR).toml -j $(THREADS) -D macro_views=views --early $(PAIR_BUILD)/synth.v
+	signoff run signoff/$(PAIR_LEVEL).toml -j $(THREADS) -D macro_views=$(COMMITTED_VIEWS) --early $(PAIR_BUILD)/synth.v
+
+# The speed grades run release 1.0's RTL and bench, whose coverage and mutants signoff-ci judges, so
+# their levels take the bench alone, at their own period, and the early run on their synthesized
+# netlists.
+signoff-ci-grades:
+	@mkdir -p build/signoff
+	status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  for level in $(DESIGN)_$$grade $(DESIGN)_$${grade}_pair; do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$$level.ci \
+	      > build/signoff/$$level.ci.log 2>&1 || status=1; \
+	    cat build/signoff/$$level.ci.log; \
+	  done; \
+	done; \
+	exit $$status
+
+early-grades:
+	status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade early-synth early-pair || status=1; \
+	done; \
+	exit $$status
 
 ci:
-	scripts/ci.sh signoff-ci check-generated proofs ci-flow check-floorplan sdc-check eq early early-pair
+	scripts/ci.sh signoff-ci check-generated proofs ci-flow check-floorplan sdc-check eq early early-pair \
+	  signoff-ci-grades early-grades
 
 clean:
 	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq
