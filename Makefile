@@ -290,25 +290,31 @@ pair-inputs: $(PAIR_BUILD)/final.gds $(HANDOFF)/manifest.sha256 scripts/check_pa
 	  $(foreach stage,$(PAIR_STAGES),$(PAIR_REPORTS)/$(stage).log) $(PAIR_REPORTS)/gds_inputs.txt
 
 # Flat timing of the pair, both copies' netlists with their parasitics, against the timing models at
-# each corner; the boundary paths and clock latency of the two views must agree within 10 ps.
+# each corner, in the functional and in the scan shift mode. The boundary paths and clock latency of
+# the two views must agree within 10 ps, and the pair must meet setup and hold flat in both modes.
+# Every table and log carries its mode in its name, and the folder is emptied first, so that only
+# this run's tables are judged.
 PAIR_TIMING := $(PAIR_BUILD)/timing
 
-pair-timing: $(PAIR_BUILD)/final.odb $(HANDOFF)/manifest.sha256 scripts/pair_timing.tcl scripts/compare_pair_timing.tcl \
-  scripts/check_pair_inputs.tcl
-	@mkdir -p $(PAIR_TIMING)
-	for corner in $(VIEW_CORNERS); do \
-	  for run in "model edge" "flat edge" "flat mean"; do \
-	    set -- $$run; \
-	    CORNER=$$corner TIMING_VIEW=$$1 PORT_REFERENCE=$$2 PAIR_TIMING=$(PAIR_TIMING) SDC=$(PAIR_SDC) VIEWS=$(HANDOFF) \
-	      BLOCK_NETLIST=$(HANDOFF)/$(DESIGN).v BLOCK_SPEF=$(HANDOFF)/$(DESIGN).spef \
-	      PAIR_NETLIST=$(PAIR_BUILD)/final.v PAIR_SPEF=$(PAIR_BUILD)/final.spef \
-	      $(PNR) -log $(PAIR_TIMING)/$$1_$$2_$$corner.log scripts/pair_timing.tcl > /dev/null; \
-	    tail -n 1 $(PAIR_TIMING)/$$1_$$2_$$corner.log; \
+pair-timing: $(PAIR_BUILD)/final.odb $(HANDOFF)/manifest.sha256 $(PAIR_SDC) scripts/pair_timing.tcl \
+  scripts/compare_pair_timing.tcl scripts/check_pair_inputs.tcl
+	rm -rf $(PAIR_TIMING)
+	mkdir -p $(PAIR_TIMING)
+	for mode in func shift; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    for run in "model edge" "flat edge" "flat mean"; do \
+	      set -- $$run; \
+	      TIMING_MODE=$$mode CORNER=$$corner TIMING_VIEW=$$1 PORT_REFERENCE=$$2 PAIR_TIMING=$(PAIR_TIMING) \
+	        SDC=$(PAIR_SDC) VIEWS=$(HANDOFF) BLOCK_NETLIST=$(HANDOFF)/$(DESIGN).v BLOCK_SPEF=$(HANDOFF)/$(DESIGN).spef \
+	        PAIR_NETLIST=$(PAIR_BUILD)/final.v PAIR_SPEF=$(PAIR_BUILD)/final.spef \
+	        $(PNR) -log $(PAIR_TIMING)/$${mode}_$$1_$$2_$$corner.log scripts/pair_timing.tcl > /dev/null; \
+	      tail -n 1 $(PAIR_TIMING)/$${mode}_$$1_$$2_$$corner.log; \
+	    done; \
 	  done; \
 	done
 	tclsh scripts/check_pair_inputs.tcl '$(PNR_READ_PATTERN)' $(HANDOFF) "$(PAIR_OWN_INPUTS)" \
-	  $(foreach corner,$(VIEW_CORNERS),$(foreach run,model_edge flat_edge flat_mean,$(PAIR_TIMING)/$(run)_$(corner).log))
-	tclsh scripts/compare_pair_timing.tcl $(PAIR_TIMING)
+	  $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(foreach run,model_edge flat_edge flat_mean,$(PAIR_TIMING)/$(mode)_$(run)_$(corner).log)))
+	BLOCK_SIGNOFF_REPORT=build/signoff/$(LEVEL)/report.json tclsh scripts/compare_pair_timing.tcl $(PAIR_TIMING)
 
 # own checks of what sign-off does not measure, on the final layout
 CHECKS := $(BUILD)/checks

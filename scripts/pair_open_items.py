@@ -241,21 +241,28 @@ def port_references(rows):
     return references
 
 
-def read_flat_table(folder, corner):
+FLAT_MODES = ("func", "shift")
+
+
+def read_flat_table(folder, mode, corner):
     rows = {}
-    path = os.path.join(folder, f"pair_timing_flat_mean_{corner}.tsv")
+    path = os.path.join(folder, f"pair_timing_{mode}_flat_mean_{corner}.tsv")
     for line in read_text(path).splitlines()[1:]:
-        item, late, early = line.split("\t")
-        rows[item] = (float(late), float(early))
+        fields = line.split("\t")
+        try:
+            item, late, early = fields
+            rows[item] = (float(late), float(early))
+        except ValueError:
+            fail_input(f"{path}: cannot read the line '{line}'")
+    if not rows:
+        fail_input(f"{path} has no figures")
     return rows
 
 
-def read_flat_references(folder, corner):
+def read_flat_references(folder, mode, corner):
     """Reference pin and its arrival for each clock's port budgets in the flat run."""
-    path = os.path.join(folder, f"pair_internal_mean_{corner}.tsv")
+    path = os.path.join(folder, f"pair_internal_{mode}_mean_{corner}.tsv")
     references = {}
-    if not os.path.isfile(path):
-        return references
     for line in read_text(path).splitlines()[1:]:
         fields = line.split("\t")
         if fields[0] == "pair" and fields[1].startswith("reference_") and fields[2] != "clock edge":
@@ -384,7 +391,7 @@ def flat_item(start, end):
     return f"link {end}"
 
 
-def slack_section(report, run, flat, flat_shift, limit, misfits):
+def slack_section(report, run, flat, limit, misfits):
     items = failed_items(report, "slack")
     out = [heading("Failing slack", "-")]
     if not items:
@@ -392,10 +399,14 @@ def slack_section(report, run, flat, flat_shift, limit, misfits):
         return out
     summary = []
     details = []
+    flat_modes = set()
     for item in items:
         kind, mode, corner = item["name"].split("/")
         if kind not in KINDS:
             misfits.append(f"slack {item['name']}: no class for this kind of check")
+            continue
+        if mode not in FLAT_MODES:
+            misfits.append(f"slack {item['name']}: the flat run has no mode {mode}")
             continue
         row_kind, side = KINDS[kind]
         rows = read_run_table(run, mode, corner)
@@ -413,10 +424,10 @@ def slack_section(report, run, flat, flat_shift, limit, misfits):
             misfits.append(f"slack {item['name']}: the report says '{count.group(0) if count else item['text']}', "
                            f"the run lists {len(paths)} of {total}")
 
-        folder = flat_shift if mode == "shift" and flat_shift else flat
-        flat_mode = "shift" if mode == "shift" and flat_shift else "func"
-        table_rows = read_flat_table(folder, corner.lower())
-        flat_references = read_flat_references(folder, corner.lower())
+        # every item is set against the flat run of its own mode
+        flat_modes.add(mode)
+        table_rows = read_flat_table(flat, mode, corner.lower())
+        flat_references = read_flat_references(flat, mode, corner.lower())
         edge_references = set()
         flat_values = []
         listed = []
@@ -434,7 +445,8 @@ def slack_section(report, run, flat, flat_shift, limit, misfits):
                 misfits.append(f"slack {item['name']}: {port} is timed from {clock or 'no clock'} "
                                f"{reference or ''}, not from the clock edge")
             elif clock not in flat_references:
-                misfits.append(f"slack {item['name']}: the flat run in {folder} records no reference pin for {clock}")
+                misfits.append(f"slack {item['name']}: the flat run in {flat} records no reference pin for {clock} "
+                               f"in mode {mode}")
             edge_references.add(clock)
             key = flat_item(start, end)
             if key not in table_rows:
@@ -450,10 +462,10 @@ def slack_section(report, run, flat, flat_shift, limit, misfits):
                         ", ".join(f"{group} {number}" for group, number in sorted(groups.items())),
                         f"{paths[0][0]:.1f}" if paths else "",
                         ", ".join(sorted(f"{clock} edge" for clock in edge_references)),
-                        f"{min(flat_values):.1f}" if flat_values else "", flat_mode])
+                        f"{min(flat_values):.1f}" if flat_values else "", mode])
         shown = listed if limit == 0 else listed[:limit]
         details.append(heading(f"{item['name']}: {len(shown)} of {len(listed)} failing paths, worst first", "~"))
-        details.append(table(["startpoint", "endpoint", "sign-off (ps)", f"flat mean (ps, {flat_mode})"], shown))
+        details.append(table(["startpoint", "endpoint", "sign-off (ps)", f"flat mean (ps, {mode})"], shown))
         details.append("")
     out.append("Every failing path starts or ends at a port of the pair. Sign-off times these ports from the "
                "edge of their clock at the pair's clock port, because the pair has no register of its own to "
@@ -463,11 +475,13 @@ def slack_section(report, run, flat, flat_shift, limit, misfits):
                       "flat mean worst of these paths (ps)", "flat mode"], summary))
     out.append("")
     reference_rows = []
-    for corner in ("ss", "tt", "ff"):
-        references = read_flat_references(flat, corner)
-        for clock in ("clk", "ring_clk"):
-            reference_rows.append([corner.upper(), clock, references.get(clock, "not recorded")])
-    out.append(table(["corner", "clock", "flat mean reference pin (rise arrival early:late)"], reference_rows))
+    for mode in sorted(flat_modes, key=FLAT_MODES.index):
+        for corner in ("ss", "tt", "ff"):
+            references = read_flat_references(flat, mode, corner)
+            for clock in ("clk", "ring_clk"):
+                reference_rows.append([mode, corner.upper(), clock, references.get(clock, "not recorded")])
+    out.append(table(["mode", "corner", "clock", "flat mean reference pin (rise arrival early:late)"],
+                     reference_rows))
     out.append("")
     out.extend(details)
     return out
@@ -524,8 +538,7 @@ def main():
     parser.add_argument("--lef", default="views/milkweed_dof.lef")
     parser.add_argument("--block-netlist", default="build/milkweed_dof/final.v")
     parser.add_argument("--flat", default="build/milkweed_dof_pair/timing",
-                        help="folder of the flat timing run (func mode)")
-    parser.add_argument("--flat-shift", default="", help="folder of a flat timing run in shift mode")
+                        help="folder of the flat timing run, which holds the tables of both modes")
     parser.add_argument("--paths", type=int, default=10, help="failing paths shown per item, 0 for all")
     arguments = parser.parse_args()
 
@@ -539,7 +552,7 @@ def main():
     misfits = []
     out = [heading(f"Open items of {report['name']}: {report['verdict']}", "=")]
     out.extend(parasitics_section(report, run, layout, misfits))
-    out.extend(slack_section(report, run, arguments.flat, arguments.flat_shift, arguments.paths, misfits))
+    out.extend(slack_section(report, run, arguments.flat, arguments.paths, misfits))
     out.extend(port_buffer_section(report, run, layout, block_ports, misfits))
     known = {"parasitics", "slack", "electrical"}
     others = [name for name, check in report["checks"].items()

@@ -2,6 +2,10 @@ set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
 set view $::env(TIMING_VIEW)
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "unknown timing mode $mode"
+}
 set reports $::env(PAIR_TIMING)
 file mkdir $reports
 
@@ -25,7 +29,7 @@ link_design milkweed_dof_pair
 # after reading the constraints; the flat view also runs with the budgets as written.
 set reference $::env(PORT_REFERENCE)
 set ::clock_tree_built [expr {$reference eq "mean"}]
-set ::MODE [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+set ::MODE $mode
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(PAIR_SPEF)
@@ -36,7 +40,7 @@ if {$view eq "flat"} {
   }
 }
 
-set name pair_timing_${view}_${reference}_$corner
+set name pair_timing_${mode}_${view}_${reference}_$corner
 set table [open $reports/$name.tsv w]
 puts $table "item\tlate_ps\tearly_ps"
 proc record {item object} {
@@ -70,7 +74,7 @@ foreach copy $copies {
 # must be a timed endpoint or held constant, and an endpoint that is untimed on one side must owe it
 # to an exception that the constraints state.
 if {$view eq "flat"} {
-  set inside [open $reports/pair_internal_${reference}_$corner.tsv w]
+  set inside [open $reports/pair_internal_${mode}_${reference}_$corner.tsv w]
   puts $inside "copy\titem\tvalue\tdetail"
 
   # the pins that the port budgets count from (compute and ring in the constraints), with their
@@ -148,7 +152,7 @@ if {$view eq "flat"} {
         dict incr counts setup_untimed
         set path [find_timing_paths -path_delay min -to $pin]
         set start [expr {[llength $path] ? [get_full_name [get_property $path startpoint]] : ""}]
-        if {[string match {p[01]_scan_in\[*\]} $start]} {
+        if {$mode eq "func" && [string match {p[01]_scan_in\[*\]} $start]} {
           set reason "setup cut from the scan input port $start"
         } else {
           set reason ""
@@ -191,6 +195,13 @@ if {$view eq "flat"} {
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
+
+  # the whole pair, its ports and the links between the copies included
+  foreach {delay item} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    puts $inside [format "pair\t%s_ps\t%.2f\t%s to %s" $item [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
   close $inside
 }
 
@@ -208,8 +219,8 @@ with_output_to_variable text {
 }
 puts $summary $text
 close $summary
-puts [format "pair timing, %s view, port delays from the %s, at %s: setup %.1f ps, hold %.1f ps" $view \
-  [dict get {mean "mean register arrival" edge "clock edge"} $reference] $corner \
+puts [format "pair timing, mode %s, %s view, port delays from the %s, at %s: setup %.1f ps, hold %.1f ps" \
+  $mode $view [dict get {mean "mean register arrival" edge "clock edge"} $reference] $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Clock latency from the pair's clock port to the copies' registers: in the model view the split
@@ -219,7 +230,9 @@ unset_timing_derate
 foreach clock [all_clocks] {
   with_output_to_variable text { report_clock_latency -clocks $clock {*}$internal -digits 2 }
   foreach edge {rise fall} {
-    regexp "$edge -> $edge.*?-+\\n\\s*(\\S+)\\s+(\\S+)\\s+latency" $text -> early late
+    if {![regexp "$edge -> $edge.*?-+\\n\\s*(\\S+)\\s+(\\S+)\\s+latency" $text -> early late]} {
+      error "no $edge latency of [get_name $clock] in the report"
+    }
     puts $table [format "latency [get_name $clock] $edge\t%.2f\t%.2f" $late $early]
   }
 }
