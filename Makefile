@@ -66,7 +66,12 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB_FILES)$(if $(GRADE), $(GRADE_SETTINGS))
+# the core of the outline fixed at RTL freeze (948 rows), for the floorplan
+CORE_SIDE_UM := 255.96
+export CORE_SIDE_UM
+
+SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB_FILES) \
+  CORE_SIDE_UM=$(CORE_SIDE_UM)$(if $(GRADE), $(GRADE_SETTINGS))
 
 .PHONY: all synth floorplan macros pins power scan_swap global_place scan_stitch detail_place repair
 .PHONY: place ci-flow eq trial-rmax sdc-check check-floorplan picture early signoff-ci ci clean FORCE
@@ -134,6 +139,11 @@ $(eval $(call stage,final,fill.odb,flow/stream_gds.py))
 place: repair
 ci-flow: scan_stitch
 gds: final
+
+# the fanout limit of the constraints, derived from the slow corner's slew limit
+.PHONY: fanout-limit
+fanout-limit:
+	python3 scripts/fanout_limit.py --rc $(PLATFORM)/setRC.tcl $(LIB_FILES)
 
 # placed design against the floorplan and scan targets
 CHECK_DB ?= $(BUILD)/scan_stitch.odb

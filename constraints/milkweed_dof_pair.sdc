@@ -71,6 +71,10 @@ if {$mode eq "shift"} {
     set_load 10 [get_ports -filter "direction == output" {*_pix_* *_scan_out[*]}]
 }
 
+# Every net, clock nets too, drives at most 10 loads: an x1 cell driving the SE pins of scan
+# flip-flops reaches the slew that the flow repairs to at that fanout.
+set_max_fanout 10 [current_design]
+
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]

@@ -383,7 +383,7 @@ Clocking
 =============  =========  ==============================================================
 Clock          Frequency  Use
 =============  =========  ==============================================================
-``clk``        1.0 GHz    compute pipeline, line buffer, pass-through, crossing's compute side
+``clk``        1.0 GHz    compute pipeline (1.2 GHz in the speed grade), line buffer, pass-through, crossing's compute side
 ``ring_clk``   100 MHz    ring node, registers, crossing's ring side, asynchronous to ``clk``
 scan shift     100 MHz    both clocks in mode ``shift``
 =============  =========  ==============================================================
@@ -451,6 +451,53 @@ cycle per instance.
 The SRAM has one timing view for every corner, so its delays are derated by 10% instead of 5%.
 Figures of paths through the SRAMs rest on that view and are estimates.
 
+Fanout limit
+~~~~~~~~~~~~
+
+Every net is limited to a fanout of 10 in both speed grades, because the limit rests on slews alone.
+It is derived from the slew limit of 320 ps that the kit's SS Liberty sets on every standard-cell
+input pin, taken at 256 ps, the target to which the flow repairs slew. The constraints set no slew
+limit of their own. The weakest driver that the flow can leave on a high-fanout net is an x1 cell,
+since the smaller cells are barred. Each load counts its input pin and 2.5 um of wire at the flow's
+estimate of 0.173 fF/um. That length is the 90th percentile of routed wire per load on nets of 16
+to 31 loads in the 1.0 GHz layout. On its radius-bin, coefficient and scan-enable nets the extracted
+wire capacitance came out 8% to 20% below the estimate. The driver's own input is taken at 256 ps
+too, so that a tree of such nets stays within the target. The table is printed by ``scripts/fanout_limit.py`` from the SS Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 22 12 13 13
+
+   * - Net class
+     - Weakest driver
+     - Heaviest load
+     - Load per fanout (fF)
+     - Fanout at 320 ps
+     - Fanout at 256 ps
+   * - Radius bin and coefficient select
+     - ``INVx1``
+     - ``INVx1`` input
+     - 1.03
+     - 21
+     - 17
+   * - Clock-gate enable
+     - ``NOR2x1``
+     - ``INVx1`` input
+     - 1.03
+     - 22
+     - 17
+   * - Scan enable
+     - ``INVx1``
+     - SE of ``SDFLx1``
+     - 1.76
+     - 12
+     - 10
+
+The scan enable sets the limit, because the SE pin of a falling-edge scan flip-flop (1.32 fF) is the
+heaviest of these loads. A scan-enable net is constant in both timing modes, so timing reports leave it
+out, and the flow repairs its tree with the case analysis lifted. Clock nets are held to the same
+limit, so each leaf buffer of the clock tree drives at most 10 sinks.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
@@ -463,12 +510,12 @@ No multicycle path is used. The constraints hold the following exceptions.
    * - Exception
      - Mode
      - Reason
-   * - Maximum delay of 1,000 ps between ``clk`` and ``ring_clk``, no hold check
+   * - Maximum delay of one ``clk`` period (1,000 ps) between ``clk`` and ``ring_clk``, no hold check
      - both
      - Every crossing is a synchronized handshake or the transfer register held under it (see
        Crossings).
-   * - Maximum delay of the port budget plus 1,000 ps from ``rst_n`` and ``ring_rst_n``, no hold
-       check
+   * - Maximum delay of the port budget plus one ``clk`` period from ``rst_n`` and ``ring_rst_n``,
+       no hold check
      - both
      - Each reset is asynchronous and feeds only the two-stage reset synchronizer of its own domain,
        so it is bounded rather than timed to its clock.
@@ -477,6 +524,76 @@ No multicycle path is used. The constraints hold the following exceptions.
      - ``scan_en`` is held at 0, so every scan flip-flop takes D. The cells' Liberty also has a setup
        check on SI without a condition, which the case analysis leaves in place. The hold check of
        these paths stays, and mode ``shift`` times them in full.
+
+Speed grade
+-----------
+
+The macro is also built as a 1.2 GHz speed grade, ``milkweed_dof_1200mhz``, for the ISP's faster bin.
+It is the RTL of release 1.0, with the same function, outline, pin order, pin and routing layers and
+power grid, so it drops into the same row. Its Verilog top is still ``milkweed_dof``, and its pair of
+two abutted copies, ``milkweed_dof_1200mhz_pair``, is still ``milkweed_dof_pair``. Each grade is a
+sign-off level of its own. At one pixel every three cycles the grade filters 400 Mpx/s.
+
+The constraints take the functional period of ``clk`` from the grade and derive every figure that
+follows from it. The table gives both grades at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - Rule
+     - 1.0 GHz
+     - 1.2 GHz
+   * - ``clk`` period
+     -
+     - 1,000 ps
+     - 833 ps
+   * - ``clk`` high and low, each at least
+     - 47.5% of the period
+     - 475 ps
+     - 395.7 ps
+   * - Duty error on half-cycle paths
+     - 2.5% of the period
+     - 25 ps
+     - 20.8 ps
+   * - Half-cycle path: clock to output, wire and SRAM setup
+     - half period less both
+     - 445 ps
+     - 365.7 ps
+   * - Pass-through bus, outside and inside
+     - half the period
+     - 500 / 470 ps
+     - 416.5 / 386.5 ps
+   * - Pixel streams and the other ``clk`` ports, outside and inside
+     - 35% of the period
+     - 350 / 620 ps
+     - 291.6 / 511.5 ps
+   * - Ring ports, and every port in mode ``shift``
+     -
+     - 4 ns
+     - 4 ns
+   * - Bound of the ``clk`` and ``ring_clk`` crossings
+     - one period
+     - 1,000 ps
+     - 833 ps
+   * - Bound from ``rst_n`` to its synchronizer
+     - pixel budget and one period
+     - 1,350 ps
+     - 1,124.6 ps
+
+The bus budget is half the period because the driving register of the bus sits in the abutted twin,
+which takes the other half. The pixel and other compute-clock ports keep the share of the period that
+they have at 1.0 GHz. Uncertainty (30 ps setup, 8 ps hold), the clock insertion and skew limits
+(350 ps and 80 ps), the SLVT share, the IR-drop shares, the routing layers and the fanout limit are
+those of release 1.0, because the ISP balances the row against the insertion and skew limits whatever
+the clock. Scan shift stays at 100 MHz and ``ring_clk`` at 100 MHz.
+
+The grade's settings stand together in one file of the flow, by stage: the period for the constraints
+and, for the floorplan, the core side of release 1.0 (255.96 um, 948 rows), so that the die is again
+the 259.2 um square. Every other stage runs as in release 1.0. The hand-off views of the grade carry
+the grade in their title lines and library names, and its pin-order file must equal release 1.0's in
+every line after the title.
 
 Test
 ----

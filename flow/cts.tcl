@@ -49,9 +49,10 @@ foreach region [$block getRegions] {
 }
 
 # clk enters at mid south; SLVT buffers keep the insertion delay well inside its limit
+# Leaf clusters keep to the constraints' fanout limit of 10.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew 40 -max_slew 50
+  -max_skew 40 -max_slew 50 -sink_clustering_enable -sink_clustering_size 10
 
 foreach fence $fences {
   lassign $fence name boxes group_name members

@@ -25,12 +25,14 @@ foreach inst [$block getInsts] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_side [expr {sqrt(($macro_area + $cell_area) / $utilization)}]
+set derived_side [expr {sqrt(($macro_area + $cell_area) / $utilization)}]
 
-# A speed grade keeps the outline of release 1.0 and gives its core's side instead.
-if {[info exists ::env(CORE_SIDE_UM)]} {
-  set core_side $::env(CORE_SIDE_UM)
-}
+# The outline was fixed at RTL freeze from the frozen netlist at this utilization, and later netlists
+# of the same RTL (the fanout repair in synthesis, a speed grade) keep its core, so that the die and
+# every pin stay where they are. CORE_SIDE_UM gives that core's side.
+set core_side $::env(CORE_SIDE_UM)
+puts [format "floorplan: core side %.2f um at RTL freeze, %.2f um at %.0f%% of this netlist" \
+  $core_side $derived_side [expr {100 * $utilization}]]
 set rows [expr {int(round($core_side / $row_height))}]
 set core_side [expr {$rows * $row_height}]
 
