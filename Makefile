@@ -76,7 +76,7 @@ SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB
 .PHONY: all synth floorplan macros pins power scan_swap global_place scan_stitch detail_place repair
 .PHONY: place ci-flow eq trial-rmax sdc-check check-floorplan picture early signoff-ci ci clean FORCE
 .PHONY: synth-pair early-pair check-generated cts route eco fill final gds views views-commit
-.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff proofs early-synth signoff-ci-grades early-grades
+.PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff proofs signoff-ci-grades early-grades
 .PHONY: pair-floorplan pair-power pair-place pair-cts pair-route pair-gds pair-picture
 FORCE:
 
@@ -480,15 +480,12 @@ signoff-ci:
 early: $(BUILD)/scan_stitch.odb
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/scan_stitch.def
 
-early-synth: $(BUILD)/synth.v
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/synth.v
-
 early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/$(PAIR_LEVEL).toml -j $(THREADS) -D macro_views=$(COMMITTED_VIEWS) --early $(PAIR_BUILD)/synth.v
 
 # The speed grades run release 1.0's RTL and bench, whose coverage and mutants signoff-ci judges, so
-# their levels take the bench alone, at their own period, and the early run on their synthesized
-# netlists.
+# their levels take the bench alone, at their own period. Their early runs read the placed and
+# stitched DEF, because the scan exceptions match nothing in a netlist without scan.
 signoff-ci-grades:
 	@mkdir -p build/signoff
 	status=0; \
@@ -504,7 +501,7 @@ signoff-ci-grades:
 early-grades:
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade early-synth early-pair || status=1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade early early-pair || status=1; \
 	done; \
 	exit $$status
 
