@@ -19,11 +19,35 @@ def path_class(start, end, kind):
     return "register to register"
 
 
+# the classes of path that limit the clock, by the names of their ends
+def unit_class(start, end):
+    if start.startswith("bus_in_"):
+        return "bus, pin to register"
+    if end.startswith("bus_out_"):
+        return "bus, register to pin"
+    if "u_macro/" in end:
+        return "into the SRAMs"
+    if "u_macro/" in start:
+        return "SRAM reads"
+    if "bin" in start.split("/")[0]:
+        return "radius bin"
+    if "u_hfilt." in end and "coeff" in start:
+        return "row pass, coefficient select and products"
+    if end.startswith("u_hfilt."):
+        return "row pass, other"
+    if end.startswith("u_vfilt.sum"):
+        return "column pass, sums"
+    if end.startswith("u_vfilt."):
+        return "column pass, other"
+    return "other"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="sta.tsv of one mode and corner")
     parser.add_argument("check", choices=["setup", "hold"])
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--classes", action="store_true", help="the worst endpoint of each class of path instead")
     args = parser.parse_args()
 
     rows = []
@@ -48,6 +72,12 @@ def main():
         sys.exit(f"only {len(rows)} {args.check} rows in {args.table}")
 
     rows.sort()
+    if args.classes:
+        worst = {}
+        for slack, start, end, _ in rows:
+            worst.setdefault(unit_class(start, end), (slack, start, end, unit_class(start, end)))
+        rows = sorted(worst.values())
+        args.count = len(rows)
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
