@@ -1,19 +1,34 @@
 name,figure,value
 milkweed_dof,bench_cycles,23590
 milkweed_dof,bench_cycles_per_pixel,3
-milkweed_dof,cell_area_um2,9053.48
+milkweed_dof,cell_area_um2,9263.24
 milkweed_dof,core_area_um2,65515.5
 milkweed_dof,die_area_um2,67184.6
 milkweed_dof,excepted_endpoints,113
 milkweed_dof,exceptions,10
-milkweed_dof,hold_slack_ns,0.005472
+milkweed_dof,hold_slack_ns,0.011603
 milkweed_dof,max_delays_ns,7.35
 milkweed_dof,period_ns,1
-milkweed_dof,power_mw,85.7746
-milkweed_dof,setup_slack_ns,0.154305
-milkweed_dof,synth_cells,47124
+milkweed_dof,power_mw,86.9897
+milkweed_dof,setup_slack_ns,0.138437
+milkweed_dof,synth_cells,51643
 milkweed_dof,timed_endpoints,40513
-milkweed_dof,wire_length_um,659541
+milkweed_dof,wire_length_um,704990
+milkweed_dof_1200mhz,bench_cycles,23697
+milkweed_dof_1200mhz,bench_cycles_per_pixel,3
+milkweed_dof_1200mhz,cell_area_um2,9470.18
+milkweed_dof_1200mhz,core_area_um2,65515.5
+milkweed_dof_1200mhz,die_area_um2,67184.6
+milkweed_dof_1200mhz,excepted_endpoints,113
+milkweed_dof_1200mhz,exceptions,10
+milkweed_dof_1200mhz,hold_slack_ns,0.01042
+milkweed_dof_1200mhz,max_delays_ns,6.79055
+milkweed_dof_1200mhz,period_ns,0.833
+milkweed_dof_1200mhz,power_mw,99.5617
+milkweed_dof_1200mhz,setup_slack_ns,0.077519
+milkweed_dof_1200mhz,synth_cells,51567
+milkweed_dof_1200mhz,timed_endpoints,40513
+milkweed_dof_1200mhz,wire_length_um,708560
 milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
