@@ -134,3 +134,30 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - n/a
+   * - `Speed grade at 1.2 GHz <speed_grade_1200mhz.rst>`_, run A
+     - 8c2131e
+     - timing sign-off passed; whole run failed on record and exceptions (see record)
+     - +66.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,108.4
+   * - `Fanout limit <fanout_limit.rst>`_, 1.0 GHz macro with --record
+     - 8c2131e
+     - SIGNOFF PASS
+     - +138.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,263.2
+   * - `Speed grade at 1.2 GHz <speed_grade_1200mhz.rst>`_, run B, with --record
+     - 8c2131e
+     - SIGNOFF PASS
+     - +77.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 9,470.2
