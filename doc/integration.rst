@@ -6,10 +6,39 @@ milkweed-dof integration notes
 and the configuration ring pass through every copy from west to east, and the pixel streams, clocks,
 resets and scan ports face the ISP spine on the south edge. Ports, registers and protocols are given
 in *milkweed-dof interface*, and the design, floorplan and budgets in *milkweed-dof specification*.
+Figures below come from the run *Release 1.1* unless a table says otherwise.
 
-The project's own pair, ``milkweed_dof_pair``, is built the way the integrator builds the row: two
-copies abutted in R0 over a strip of standard-cell rows, from the hand-off set alone (see Hand-off
-set). Figures below come from the run *Closing sign-off* of release 1.0 unless a table says otherwise.
+The macro comes in two speed grades, with ``clk`` at 1.0 GHz or at 1.2 GHz in the SS corner. The
+project's own pair, ``milkweed_dof_pair``, is built for each grade the way the integrator builds the
+row: two copies abutted in R0 over a strip of standard-cell rows, from that grade's hand-off set alone
+(see Hand-off set).
+
+Speed grades
+------------
+
+Both grades are built from the same RTL and have the same function, outline, pin order, pin and
+routing layers and power grid, so either drops into the same row. In both the Verilog module and the
+LEF macro are ``milkweed_dof``, and the pair's top is ``milkweed_dof_pair``. They differ in the
+``clk`` period, and so in the layout, the timing models and the port budgets.
+
+=====================================  ========================  ================================
+Item                                   1.0 GHz                   1.2 GHz
+=====================================  ========================  ================================
+Sign-off level                         ``milkweed_dof``          ``milkweed_dof_1200mhz``
+Sign-off level of the pair             ``milkweed_dof_pair``     ``milkweed_dof_1200mhz_pair``
+``clk`` period                         1,000 ps                  833 ps
+Throughput, one pixel every 3 cycles   333 Mpx/s                 400 Mpx/s
+=====================================  ========================  ================================
+
+All copies of a row must be of one grade. Because both grades define the cell
+``milkweed_dof``, one design can load the views of one grade only. A row that mixes the grades was
+not built or timed.
+
+In release 1.1 every net of both grades, clock nets included, is limited to a fanout of 10
+(*milkweed-dof specification*, section Fanout limit). The 1.0 GHz macro was rebuilt with this limit,
+so its layout, clock tree, timing models, netlists, parasitics and constraints are new. Its LEF
+abstract is the one of release 1.0, and its pin-order file differs from release 1.0's only in its new
+title line, so a row floorplanned for release 1.0 takes it unchanged.
 
 Placement and orientation
 -------------------------
@@ -26,7 +55,7 @@ copy's east pins are met by the neighbouring blocks of the row in the same way.
    * - Orientation
      - Use
    * - R0
-     - The orientation that was built and timed in the pair.
+     - The orientation that was built and timed in both pairs.
    * - MX (every copy of the row)
      - Keeps each west pin level with its east partner, so copies still abut. The south pins then
        face north, away from the spine. Not built or checked.
@@ -38,14 +67,16 @@ copy's east pins are met by the neighbouring blocks of the row in the same way.
 The pair's strip is 8.64 um high and holds 24 rows of cells, with four rows' height (1.08 um) kept
 free at its lower edge and under the copies. Its cells are one port buffer for each south port and
 one buffer for each clock, placed midway between the two copies' clock pins. The pair's die is
-518.4 um by 267.84 um.
+518.4 um by 267.84 um. Both pairs are built the same way and have the same die, strip and cells.
 
 Pins
 ----
 
-The pin-order file, ``milkweed_dof_pins.csv``, lists every signal pin with one line each. Offsets
-are measured from the lower-left corner of the outline to the centre of the pin, along the edge
-(y on the west and east edges, x on the south edge).
+The pin-order file, ``milkweed_dof_pins.csv``, begins with a title line that names the grade,
+followed by a header and one line for each signal pin. Offsets are measured from the lower-left
+corner of the outline to the centre of the pin, along the edge (y on the west and east edges, x on
+the south edge). After the title line the 1.2 GHz file equals the 1.0 GHz file, and the two LEF
+abstracts are equal in the same way.
 
 =============  ==============================================================
 Column         Content
@@ -75,67 +106,166 @@ layer. ``clk`` is at x = 129.564 um, ``rst_n`` at 128.604 um and ``scan_en`` at 
 Clocks
 ------
 
-============  ===========  =================================================================
-Clock         Frequency    Notes
-============  ===========  =================================================================
-``clk``       1.0 GHz      at least 475 ps high and 475 ps low at the pin
-``ring_clk``  100 MHz      asynchronous to ``clk``
-scan shift    100 MHz      both clocks, with ``scan_en`` high
-============  ===========  =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-The row is balanced against the insertion delay that the Liberty models give from the ``clk`` pin
-to the registers (``min_clock_tree_path`` and ``max_clock_tree_path``). The table gives the rising
-edge at an input transition of 20 ps. The models hold the full tables, and the falling edge is 7 to
-8 ps later at that transition.
+   * - Clock
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+     - Notes
+   * - ``clk``
+     - 1.0 GHz, high and low each at least 475 ps
+     - 1.2 GHz (833 ps), high and low each at least 395.7 ps
+     - duty cycle at the pin
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+     - asynchronous to ``clk``
+   * - scan shift
+     - 100 MHz
+     - 100 MHz
+     - both clocks, with ``scan_en`` high
 
-======  ============================  ============================  ======================================
-Corner  ``clk`` model, min/max (ps)   ``ring_clk`` model, min/max    ``clk`` measured, latest/skew (ps)
-======  ============================  ============================  ======================================
-SS      192.1 / 228.3                 87.0 / 98.0                   232.9 / 23.0
-TT      151.7 / 178.6                 70.8 / 80.9                   181.8 / 17.1
-FF      128.9 / 151.6                 62.2 / 72.6                   154.2 / 16.2
-======  ============================  ============================  ======================================
+The row is balanced against the insertion delay that the Liberty models give from the clock pin to
+the registers (``min_clock_tree_path`` and ``max_clock_tree_path``). The table gives the rising edge
+at an input transition of 20 ps, as min / max in ps. The models hold the full tables, and at that
+transition the falling edge is 7.3 to 11.2 ps later on ``clk`` and 2.9 to 7.3 ps later on
+``ring_clk``.
 
-The measured figures are from ``make clock-tree`` on the routed layout with extracted parasitics,
-against the specification's limits of 350 ps insertion and 80 ps skew. In the pair, the modeled and
-the extracted clock latency agree within 0.10 ps at every corner (limit 10 ps).
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
 
-The models carry the 475 ps limit as the minimum pulse width of ``clk``, high and low, so the
-integrator's timing checks the duty cycle at each copy's pin. The SRAM inputs are launched on the
-falling edge, which is why the limit applies.
+   * - Corner
+     - ``clk``, 1.0 GHz
+     - ``clk``, 1.2 GHz
+     - ``ring_clk``, 1.0 GHz
+     - ``ring_clk``, 1.2 GHz
+   * - SS
+     - 203.25 / 242.58
+     - 188.56 / 233.51
+     - 100.30 / 109.69
+     - 54.99 / 62.56
+   * - TT
+     - 159.01 / 188.29
+     - 151.68 / 181.91
+     - 79.81 / 86.74
+     - 43.83 / 50.26
+   * - FF
+     - 135.28 / 158.79
+     - 129.07 / 155.00
+     - 68.60 / 74.05
+     - 37.65 / 43.66
+
+The measured insertion delay and skew of ``clk`` over its 9,135 registers are from ``make
+clock-tree`` (``make GRADE=1200mhz clock-tree`` for the 1.2 GHz grade) on the routed layout, with
+the parasitics that sign-off extracted and without the OCV derates. The specification's limits are
+350 ps insertion and 80 ps skew in both grades.
+
+======  ===============================  ===============================
+Corner  1.0 GHz, latest / skew (ps)      1.2 GHz, latest / skew (ps)
+======  ===============================  ===============================
+SS      250.4 / 28.3                     238.2 / 29.1
+TT      194.6 / 23.3                     185.4 / 21.9
+FF      165.0 / 21.4                     158.1 / 21.2
+======  ===============================  ===============================
+
+In each pair the modeled and the extracted clock latency agree within 0.39 ps at 1.0 GHz and within
+0.38 ps at 1.2 GHz at all three corners (limit 10 ps), from ``make pair-timing`` (see Hand-off set).
+
+The models of each grade carry its limit as the minimum pulse width of ``clk``, high and low (475 ps
+at 1.0 GHz, 395.675 ps at 1.2 GHz), so the integrator's timing checks the duty cycle at each copy's
+pin. The SRAM inputs are launched on the falling edge, which is why the limit applies.
 
 Port budgets
 ------------
 
 Each budget is the part of the clock period that lies outside the macro. It counts from the mean
 clock arrival at the macro's port registers, not from the edge at the clock pin, so the neighbouring
-registers must be clocked at that arrival for the budgets to hold. The minimum delay of every port is
+registers must be clocked at that arrival for the budgets to hold. In mode ``func`` the bus takes half
+the ``clk`` period and the other ports on ``clk`` take 35% of it. The minimum delay of every port is
 0 ps.
 
-===================================================  ============  ===========  ============
-Ports                                                Clock         Mode func    Mode shift
-===================================================  ============  ===========  ============
-``bus_in_*``, ``bus_out_*``                          ``clk``       500 ps       4 ns
-``pix_in_*``, ``pix_out_*``, ``rst_n``               ``clk``       350 ps       4 ns
-``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``       350 ps       4 ns
-``scan_in[16]``, ``scan_out[16]``                    ``ring_clk``  350 ps       4 ns
-``ring_in_*``, ``ring_out_*``, ``ring_rst_n``        ``ring_clk``  4 ns         4 ns
-===================================================  ============  ===========  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-=======  ==========================================  ==========================================
-Corner   ``clk`` mean arrival at the port registers  ``ring_clk`` mean arrival
-=======  ==========================================  ==========================================
-SS       214.8 ps                                    101.4 ps
-TT       167.5 ps                                    82.3 ps
-FF       142.2 ps                                    73.1 ps
-=======  ==========================================  ==========================================
+   * - Ports
+     - Clock
+     - ``func``, 1.0 GHz
+     - ``func``, 1.2 GHz
+     - ``shift``, both grades
+   * - ``bus_in_*``, ``bus_out_*``
+     - ``clk``
+     - 500 ps
+     - 416.5 ps
+     - 4 ns
+   * - ``pix_in_*``, ``pix_out_*``, ``rst_n``
+     - ``clk``
+     - 350 ps
+     - 291.55 ps
+     - 4 ns
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 350 ps
+     - 291.55 ps
+     - 4 ns
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``ring_clk``
+     - 350 ps
+     - 291.55 ps
+     - 4 ns
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+     - 4 ns
 
-The port registers of ``clk`` lie within 8.3 ps of the mean at SS. Inputs are timed as driven by a
-``BUFx4_ASAP7_75t_L``, and outputs with a load of 5 fF (bus and ring) or 10 fF (pixel and scan
-ports). In mode ``func`` the setup check from ``scan_in`` is cut, because ``scan_en`` is held low.
+The mean arrivals are those that the sign-off run of each grade measured over the port registers in
+mode ``func``.
 
-In the pair, flat timing of both copies with the budgets counted from the mean register arrival gives
-a setup slack of +132.0 ps at SS and a hold slack of +9.3 ps at FF.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - ``clk``, 1.0 GHz
+     - ``clk``, 1.2 GHz
+     - ``ring_clk``, 1.0 GHz
+     - ``ring_clk``, 1.2 GHz
+   * - SS
+     - 228.4 ps
+     - 219.6 ps
+     - 121.2 ps
+     - 78.9 ps
+   * - TT
+     - 177.2 ps
+     - 169.8 ps
+     - 93.7 ps
+     - 59.8 ps
+   * - FF
+     - 149.5 ps
+     - 143.0 ps
+     - 78.6 ps
+     - 49.5 ps
+
+The port registers of ``clk`` lie within 11.5 ps of the mean at SS in the 1.0 GHz grade and within
+11.6 ps in the 1.2 GHz grade. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_L``, and outputs with
+a load of 5 fF (bus and ring) or 10 fF (pixel and scan ports). In mode ``func`` the setup check from
+``scan_in`` is cut, because ``scan_en`` is held low.
+
+Flat timing of each pair, both copies with their parasitics and the budgets counted from the mean
+register arrival, gives these worst slacks, from ``make pair-timing`` and ``make GRADE=1200mhz
+pair-timing``. The boundary paths and the paths inside both copies are included.
+
+================================  ============  ============
+Slack                             1.0 GHz       1.2 GHz
+================================  ============  ============
+Setup at SS, mode ``func``        +122.9 ps     +69.2 ps
+Setup at SS, mode ``shift``       +640.4 ps     +487.3 ps
+Hold at FF, both modes            +9.6 ps       +9.9 ps
+================================  ============  ============
 
 Resets
 ------
@@ -151,12 +281,12 @@ Reset           Domain        Minimum length
 ``ring_rst_n``  ``ring_clk``  5 ``ring_clk`` periods (50 ns)
 ==============  ============  =============================================
 
-The lengths hold for each reset alone and for both together, and the order of release is free. Each
-copy can be reset alone through its own ``rst_n`` in mid-traffic. The bus and the other copies are
-not disturbed, and the copy resumes at the next stripe with its committed settings. ``ring_rst_n``
-should be shared by every copy of a row, because a node in ring reset forwards nothing and so cuts
-the ring for the nodes behind it. What each reset clears is given in *milkweed-dof interface*,
-section Resets.
+The lengths hold in both grades, for each reset alone and for both together, and the order of
+release is free. Each copy can be reset alone through its own ``rst_n`` in mid-traffic. The bus and
+the other copies are not disturbed, and the copy resumes at the next stripe with its committed
+settings. ``ring_rst_n`` should be shared by every copy of a row, because a node in ring reset
+forwards nothing and so cuts the ring for the nodes behind it. What each reset clears is given in
+*milkweed-dof interface*, section Resets.
 
 Configuration ring
 ------------------
@@ -184,15 +314,15 @@ Chains     Clock         Flip-flops
 16         ``ring_clk``  89
 =========  ============  ===========
 
-The lengths are traced from the routed netlist by ``make scan-shift``, which shifts through every
-chain. In the pair ``scan_en`` is shared, and each copy has its own chain ports (``p0_scan_*`` and
-``p1_scan_*``).
+The lengths are the same in both grades. They are traced from the routed netlist by ``make
+scan-shift``, which shifts through every chain. In the pair ``scan_en`` is shared, and each copy has
+its own chain ports (``p0_scan_*`` and ``p1_scan_*``).
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the top straps of the macro's grid, on M9. The ISP lays its
-own M9 straps on them and feeds each one along its length.
+own M9 straps on them and feeds each one along its length. The grid is the same in both grades.
 
 =====================  ==========  =============  ==========  ============================================
 Layer                  Direction   Width (um)     Pitch (um)  Use
@@ -209,18 +339,19 @@ of 3% per rail is shared between the levels, because their drops add. The macro'
 measured with every M9 pin held at the ideal supply, so the ISP's grid must deliver the supply at
 each pin within its own share.
 
-=======================  =========  ==========================  ========================
-Share                    Limit      Measured, ``VDD``           Measured, ``VSS``
-=======================  =========  ==========================  ========================
-Macro, from its M9 pins  2%         0.692% (4.84 mV)            0.723% (5.06 mV)
-ISP grid, to the pins    1%         0.111% (0.78 mV) in pair    0.134% (0.94 mV) in pair
-=======================  =========  ==========================  ========================
+=======================  =========  =================  =================  =================  =================
+Share                    Limit      ``VDD``, 1.0 GHz   ``VSS``, 1.0 GHz   ``VDD``, 1.2 GHz   ``VSS``, 1.2 GHz
+=======================  =========  =================  =================  =================  =================
+Macro, from its M9 pins  2%         0.764% (5.35 mV)   0.969% (6.79 mV)   1.064% (7.45 mV)   1.178% (8.24 mV)
+ISP grid, to the pins    1%         not measured       not measured       not measured       not measured
+=======================  =========  =================  =================  =================  =================
 
-The drop is given at the TT supply of 0.70 V. Each copy draws 85.8 mW at TT on the sustained
-workload of the testbench (about 123 mA), of which 30 mW are the ten SRAMs at 3 mW each. This
-figure is an estimate, because the SRAM model is typical-only and each SRAM is counted at a fixed
-3 mW, and because the activity comes from a simulation without cell delays, which leaves out glitch
-power. The pair draws 171.6 mW.
+The drop is given at the TT supply of 0.70 V. The drop in the pairs' strips was not measured on the
+layouts of release 1.1. On the sustained workload of the testbench at TT, each copy draws 87.0 mW at
+1.0 GHz (about 124 mA) and 99.6 mW at 1.2 GHz (about 142 mA), of which 30 mW are the ten SRAMs at
+3 mW each in both grades. The 1.2 GHz workload runs ``clk`` at 834 ps. These figures are estimates,
+because the SRAM model is typical-only and each SRAM is counted at a fixed 3 mW whatever the clock,
+and because the activity comes from a simulation without cell delays, which leaves out glitch power.
 
 Keep-outs
 ---------
@@ -237,11 +368,35 @@ neighbours in the row.
 Hand-off set
 ------------
 
-``make handoff`` collects into ``build/handoff/`` every file that the integrator receives, each one
-built from the routed database or taken from the repository by a build rule, and writes
-``manifest.sha256`` with the sha256 sum of each. The LEF abstract, the Liberty models and the
-pin-order file are the ones that ``make views`` builds, which sign-off compares with the committed
-copies in ``views/``.
+``make handoff`` builds the macro from its RTL to the routed database and collects the files that
+the integrator receives, each one built from the routed database or taken from the repository by a
+build rule. It writes ``manifest.sha256`` with the sha256 sum of each. With ``GRADE=1200mhz`` the same
+target builds and collects the 1.2 GHz grade. The LEF abstract, the Liberty models and the pin-order
+file are the ones that ``make views`` builds, which sign-off compares with the committed copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 24 16 18
+
+   * - Grade
+     - Command
+     - Folder
+     - Committed views
+     - Name in the title lines
+   * - 1.0 GHz
+     - ``make handoff``
+     - ``build/handoff/``
+     - ``views/``
+     - ``milkweed_dof``
+   * - 1.2 GHz
+     - ``make GRADE=1200mhz handoff``
+     - ``build/handoff_1200mhz/``
+     - ``views/1200mhz/``
+     - ``milkweed_dof_1200mhz``
+
+Both sets hold the same file names. The Liberty libraries are named after the grade with the corner
+appended (``milkweed_dof_ss`` and ``milkweed_dof_1200mhz_ss``, for example), while the cell and the LEF
+macro are ``milkweed_dof`` in both.
 
 =========================================  ===============================================================
 File                                       Content
@@ -255,7 +410,7 @@ File                                       Content
 ``milkweed_dof.spef``                      parasitics extracted from the routed layout
 ``milkweed_dof_func.sdc``                  constraints of mode ``func``, as the routed macro is timed
 ``milkweed_dof_shift.sdc``                 constraints of mode ``shift``
-``milkweed_dof.f``, ``rtl/``               RTL and its file list, ``RMAX`` = 5 by default
+``milkweed_dof.f``, ``rtl/``               RTL and its file list, ``RMAX`` = 5 by default, equal in both sets
 ``doc/``                                   these notes and *milkweed-dof interface*
 ``manifest.sha256``                        sha256 sum of every other file
 =========================================  ===============================================================
@@ -265,7 +420,7 @@ from the kit. The constraints count the port budgets from a register clock pin i
 (``-reference_pin``), which stands for the mean arrival, so they apply to the routed netlist and not
 to a model.
 
-Three targets check the set. Each fails on a broken input, and each was seen to do so.
+These targets check a set, each for the grade given by ``GRADE``.
 
 .. list-table::
    :header-rows: 1
@@ -276,37 +431,44 @@ Three targets check the set. Each fails on a broken input, and each was seen to 
    * - ``make pin-order``
      - The pin-order file against the pins of the routed DEF and the LEF abstract (edge, offset,
        layer, direction) and against the pins of the three Liberty models.
+   * - ``make pin-order-release``
+     - With ``GRADE=1200mhz``, the grade's pin-order file against release 1.0's committed file, line
+       by line after the title.
    * - ``make pair``
      - The pair from the hand-off set. ``pair-inputs`` fails if any stage, or the GDS merge, reads a
        file other than the kit's, the pair's own or one of the set's.
    * - ``make pair-timing``
-     - The models against flat timing of the pair at SS, TT and FF, with the same check on its
-       inputs.
+     - The models against flat timing of the pair at SS, TT and FF in modes ``func`` and ``shift``,
+       with the same check on its inputs.
 
-=======  ===========================  ==========================  ===========================
-Corner   Largest difference (ps)      Clock latency difference    Pin-order differences
-=======  ===========================  ==========================  ===========================
-SS       0.70                         0.10 ps or less             0
-TT       0.67                         0.09 ps or less             0
-FF       0.53                         0.09 ps or less             0
-=======  ===========================  ==========================  ===========================
+================  ==============================  ==============================
+Corner            1.0 GHz, boundary / latency     1.2 GHz, boundary / latency
+================  ==============================  ==============================
+SS                0.70 / 0.31 ps                  1.01 / 0.34 ps
+TT                0.68 / 0.35 ps                  0.82 / 0.38 ps
+FF                0.53 / 0.39 ps                  1.05 / 0.34 ps
+================  ==============================  ==============================
 
-The differences are model minus flat on 2,068 boundary figures a corner (ports of the pair and
-links between the copies), against a limit of 10 ps, from ``make pair-timing`` on the layout of
-*Closing sign-off* read from the hand-off set. The resets are shown but not compared, because
-their bound from the pin is a maximum delay that a model cannot carry.
+The table gives the largest difference, model minus flat, over both modes, on the boundary figures
+(ports of the pair and links between the copies) and on the clock latencies, against a limit of
+10 ps. Each corner compares 2,068 figures in mode ``func`` and 2,102 in mode ``shift``, eight of them
+clock latencies. The pair reads each grade's layout of *Release 1.1* from its hand-off set. The resets
+are shown but not compared, because their bound from the pin is a maximum delay that a model cannot
+carry.
 
 What the hand-off does not model
 --------------------------------
 
 * The SRAM has one timing view for every corner, and its delays are derated by 10% instead of 5%.
-  Timing of paths through the SRAMs, and the power and IR-drop figures, are estimates.
+  Timing of paths through the SRAMs, and the power and IR-drop figures, are estimates in both grades.
 * The Liberty models carry timing only, with no power. They time each reset against its clock,
-  where the macro bounds it with a maximum delay from the pin (1,350 ps for ``rst_n`` and 5 ns for
-  ``ring_rst_n``), and they hold none of the crossings between ``clk`` and ``ring_clk`` inside.
+  where the macro bounds it with a maximum delay from the pin (``rst_n`` 1,350 ps at 1.0 GHz and
+  1,124.55 ps at 1.2 GHz, ``ring_rst_n`` 5 ns and 4,833 ps), and they hold none of the crossings
+  between ``clk`` and ``ring_clk`` inside.
+* The models carry no fanout limit. The limit of 10 loads holds for the nets inside the macro.
 * One extraction serves all three corners, because the kit has one set of RC rules.
 * The IR drop is static, with the supplies ideal at the M9 pins. Dynamic drop and electromigration
   are not analysed.
-* The pair's sign-off is open on three items that the sign-off command cannot judge at that level
-  (parasitics of the abutted nets, slack with budgets counted from the clock edge, and port buffers
-  inside the copies). Flat timing of the pair covers the slack.
+* The sign-off of each pair is open on three items that the sign-off command cannot judge at that
+  level (parasitics of the abutted nets, slack with budgets counted from the clock edge, and port
+  buffers inside the copies). Flat timing of the pair covers the slack.

@@ -12,7 +12,7 @@ Ports of milkweed_dof
 ===========================================  =======  =========  =====  ============  ==================================================
 Name                                         Width    Direction  Edge   Clock         Meaning
 ===========================================  =======  =========  =====  ============  ==================================================
-``clk``                                      1        in         south                compute clock, 1.0 GHz
+``clk``                                      1        in         south                compute clock, 1.0 GHz (1.2 GHz in the grade)
 ``rst_n``                                    1        in         south  ``clk``       compute-domain reset, active low
 ``ring_clk``                                 1        in         south                ring clock, 100 MHz, asynchronous to ``clk``
 ``ring_rst_n``                               1        in         south  ``ring_clk``  ring-domain reset, active low

@@ -9,7 +9,8 @@ radius follows the pixel's depth. The disc is approximated by the sum of two com
 kernels, each applied as a row pass and then a column pass and scaled to the radius of the pixel being
 computed. The block is hardened as one flat ASAP7 macro, ``milkweed_dof``, at 1.0 GHz in the SS corner
 (0.63 V, 100 C). The ISP abuts two copies in a row, one per camera pipe, and that pair,
-``milkweed_dof_pair``, is the second sign-off level.
+``milkweed_dof_pair``, is the second sign-off level. The same RTL is also built as a 1.2 GHz speed
+grade with a pair of its own (see Speed grade).
 
 The macro also carries the ISP's 264-bit pixel bus from west to east through one register stage, and
 one node of the configuration ring, which runs on its own 100 MHz clock. Ports, registers and the
@@ -403,7 +404,7 @@ to these paths as extra setup and hold uncertainty, so a half-cycle path has 500
 clock to output, wire and the SRAM's 50 ps setup. Distortion inside the tree is timed directly, because
 rise and fall arrivals are propagated apart. The Liberty models must carry a minimum pulse width of
 475 ps on ``clk``, high and low: the view script raises the model's own arc, which the registers
-alone set near 100 ps, to that limit.
+alone set near 100 ps, to that limit. The figures scale with the period in the speed grade.
 
 Crossings
 ~~~~~~~~~
@@ -412,7 +413,7 @@ Every signal between ``clk`` and ``ring_clk`` is one of: the request, acknowledg
 protocol-error level, each through a two-stage ``dof_sync``, or the 18-bit transfer register, which is
 held stable while the request is high. The transfer register is loaded one ``ring_clk`` period before
 the request rises. The crossing paths are bounded with ``set_max_delay`` at one ``clk`` period
-(1,000 ps), so the transfer bits settle long before the compute side copies them.
+(1,000 ps, or 833 ps in the speed grade), so the transfer bits settle long before the compute side copies them.
 
 Both resets are synchronized in their own domain for assertion and release, because ASAP7 scan
 flip-flops have no asynchronous reset. Clocks must run during reset.
@@ -568,7 +569,7 @@ follows from it. The table gives both grades at SS.
    * - Pixel streams and the other ``clk`` ports, outside and inside
      - 35% of the period
      - 350 / 620 ps
-     - 291.6 / 511.5 ps
+     - 291.55 / 511.45 ps
    * - Ring ports, and every port in mode ``shift``
      -
      - 4 ns
@@ -580,14 +581,18 @@ follows from it. The table gives both grades at SS.
    * - Bound from ``rst_n`` to its synchronizer
      - pixel budget and one period
      - 1,350 ps
-     - 1,124.6 ps
+     - 1,124.55 ps
+   * - Bound from ``ring_rst_n`` to its synchronizer
+     - ring budget and one period
+     - 5,000 ps
+     - 4,833 ps
 
 The bus budget is half the period because the driving register of the bus sits in the abutted twin,
 which takes the other half. The pixel and other compute-clock ports keep the share of the period that
 they have at 1.0 GHz. Uncertainty (30 ps setup, 8 ps hold), the clock insertion and skew limits
-(350 ps and 80 ps), the SLVT share, the IR-drop shares, the routing layers and the fanout limit are
-those of release 1.0, because the ISP balances the row against the insertion and skew limits whatever
-the clock. Scan shift stays at 100 MHz and ``ring_clk`` at 100 MHz.
+(350 ps and 80 ps), the SLVT share, the IR-drop shares and the routing layers are those of release
+1.0, because the ISP balances the row against the insertion and skew limits whatever the clock. The
+fanout limit is the same in both grades. Scan shift stays at 100 MHz and ``ring_clk`` at 100 MHz.
 
 The grade's settings stand together in one file of the flow, by stage: the period for the constraints
 and, for the floorplan, the core side of release 1.0 (255.96 um, 948 rows), so that the die is again
