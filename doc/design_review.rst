@@ -2,10 +2,11 @@ milkweed-dof design review
 ==========================
 
 The plan was reviewed against the requirements before design work began. Each finding is a concrete
-case worked through the plan until it fails. R1 to R15 come from the review of the plan, and R16 to R18
-from a second review of the same plan. Bench runs are named by their ``test`` argument, flow runs by
-their record in runs/, and the project's own checks by their make target. ``make pair-timing``,
-``make xprop`` and ``make clock-tree`` ran on the signed-off layout in the run *Second sign-off*.
+case worked through the plan until it fails. R1 to R15 come from the review of the plan, R16 to R18
+from a second review of the same plan, and R19 to R21 from the review of release 1.0. Bench runs are
+named by their ``test`` argument, flow runs by their record in runs/, and the project's own checks by
+their make target. The own checks ran on the signed-off layouts of both speed grades in the run
+*Release 1.1*.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,25 @@ their record in runs/, and the project's own checks by their make target. ``make
        each Liberty model to 475 ps high and low, and fails if that arc is missing.
      - *Placement at RMAX 5* (worst half-cycle path +66.9 ps with the added uncertainty), *Second
        sign-off* (the models' minimum pulse width of ``clk``)
+   * - R19
+     - The pair's flat timing ran in mode ``func`` only, so the closing record set the pair's failing
+       ``hold/shift/*`` sign-off items against figures of mode ``func``.
+     - minor
+     - ``make pair-timing`` times both modes at SS, TT and FF, names every table by its mode and judges
+       both, and the open-item tables set each item against the figures of its own mode.
+     - ``make pair-timing`` on both grades (*Release 1.1*)
+   * - R20
+     - Each run of the DRC check covers 136 of the die's 676 windows, drawn by its seed, and the README
+       gave DRC as clean without saying so.
+     - minor
+     - Four further seeds run on the release layout of each grade, and the windows drawn, their union
+       as a share of the die and the markers are recorded. The README states the coverage.
+     - ``make drc-seeds`` on both grades (*Release 1.1*)
+   * - R21
+     - Neither Liberty nor the constraints limited fanout, so sign-off judged none. Clock-tree leaves drove
+       up to 62 loads, radius-bin nets up to 47 and a scan-enable buffer 74.
+     - minor
+     - A limit of 10 is derived from the slew limit and the weakest drivers of the radius-bin,
+       scan-enable and clock-gate enable nets, set in the constraints of both grades and repaired to,
+       the clock tree included. The 1.0 GHz macro was rebuilt and signed off again.
+     - sign-off ``electrical`` of both macros (*Fanout limit*, *Speed grade at 1.2 GHz*, *Release 1.1*)

@@ -418,6 +418,76 @@ the request rises. The crossing paths are bounded with ``set_max_delay`` at one 
 Both resets are synchronized in their own domain for assertion and release, because ASAP7 scan
 flip-flops have no asynchronous reset. Clocks must run during reset.
 
+Synchronizers at 1.2 GHz
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two stages still hold in the 1.2 GHz grade. The shorter period takes 167 ps from the time in which
+the first stage of a ``clk`` synchronizer must resolve, and the time left is still at least 56 times
+the stage's resolution time constant.
+
+The time constant tau and the aperture T0 of the first-stage cells were fitted at SS (0.63 V, 100 C)
+by ``scripts/sync_resolution.py``. The script simulates the PDK's extracted cell netlist with the
+inverter, wire and second stage that the first stage drives in the layout, and fits the
+clock-to-output delay against the offset of the data edge from the capture boundary, over offsets
+from 10^-14 s down to about 10^-18 s. T0 counts both sides of the boundary. ``SDFHx1_ASAP7_75t_L``,
+the first stage of the request, acknowledge, need and error synchronizers, has tau = 12.4 ps and
+T0 = 3.1 ps with the script's default options, which describe the request synchronizer's load.
+``SDFHx1_ASAP7_75t_SL``, the first stage of both reset synchronizers, has tau = 10.2 ps and
+T0 = 2.4 ps with ``--cell SDFHx1_ASAP7_75t_SL --next SDFHx4_ASAP7_75t_SL --wire-res 383 --wire-cap
+1.27 --extra-cap 0.54``. After the falling edge the slave latch holds any level that is still
+unresolved. A run with the clock falling 80 ps after the sampling edge (``--high 80 --fit-from
+1e-3``) gives the slave latch a tau of 10.6 ps (LVT) and 8.3 ps (SLVT). Both are below the
+figures above, which are therefore used for the whole resolution time. At TT (0.7 V, 25 C) the LVT
+cell has a tau of 7.6 ps.
+
+The resolution time t_r is the setup slack from the first stage to the second in the sign-off timing
+of the signed-off layout (run *Speed grade at 1.2 GHz*, run B, mode ``func``, SS). It therefore
+allows for the clock-to-output delay, the inverter and wire between the stages, the setup time, the
+uncertainty and the derate. At 1.0 GHz the same paths have 167 ps more. The MTBF of a synchronizer
+is exp(t_r / tau) / (T0 x f_clk x f_data). The request changes at most twice per commit, and a
+commit takes a three-byte ring packet of 30 ns, so f_data is at most 66.7 MHz. A reset input is
+taken to change at 20 MHz, as if a reset of the minimum 50 ns came every 100 ns. The ring-side rows
+use the same bounds, and f_clk / 16 for the error level, whose pulses last 31 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Synchronizer
+     - Clock
+     - t_r at 1.0 GHz (ps)
+     - t_r at 1.2 GHz (ps)
+     - MTBF at 1.0 GHz (years)
+     - MTBF at 1.2 GHz (years)
+   * - ``u_cfg_cdc.u_req_sync``
+     - ``clk``
+     - 858.6
+     - 691.6
+     - 2 x 10^17
+     - 2 x 10^11
+   * - ``u_rst_sync``
+     - ``clk``
+     - 870.5
+     - 703.5
+     - 6 x 10^24
+     - 4 x 10^17
+   * - ``u_cfg_cdc.u_ack_sync``, ``u_cfg_cdc.u_need_sync``, ``u_cfg_cdc.u_error_sync``,
+       ``u_ring_rst_sync``
+     - ``ring_clk``
+     - 9,792 to 9,862
+     - 9,792 to 9,862
+     - over 10^300
+     - over 10^300
+
+For an MTBF of 1,000 years the request synchronizer needs 453 ps at 1.2 GHz, and its 691.6 ps would
+still give 1,000 years with a tau of up to 19 ps.
+
+These figures rest on one corner and a simulated cell. The cell netlist carries the PDK's own
+extracted parasitics, but no mismatch or supply noise, and the routed wire is lumped into one
+resistor and one capacitor. The fit covers delays up to 235 ps and is extrapolated to the full
+resolution time. The FF corner and mismatch were not simulated, and the ring-side stages were not
+simulated with their own loads.
+
 Budgets
 -------
 
@@ -698,6 +768,13 @@ task that covers the case in question.
      - Caught by every run of both benches (``test=east_reset`` in the sign-off draw). The SRAM
        model fails a run in which a macro is selected on the edge after a read, which the schedule
        of the line buffer never does.
+   * - ``classify`` inverted as the load condition of the class registers of ``dof_input``
+     - 1.2 GHz macro
+     - Open. Caught at 1.0 GHz by ``test=stalls +seed=1``, which sees a wrong end-of-line mark at
+       cycle 1,408. The same run at 833 ps passes, and so does every other run of the grade's draw.
+       Why the period changes the outcome was not traced. The bench is frozen for the speed grade,
+       so no run was added. The mutants check of the grade
+       passes with 17 of 20 control mutants caught.
 
 The proofs run from the project root as ``sby -f -d build/formal/NAME
 tests/mutants/mutant_observers.sby NAME``, with NAME the task, and the mutations are kept as patches
