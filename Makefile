@@ -403,6 +403,21 @@ pin-order-release: $(PIN_ORDER)
 	@cmp <(tail -n +2 views/$(DESIGN)_pins.csv) <(tail -n +2 $<) \
 	  && echo "pin order of $(LEVEL) equals release 1.0's ($$(tail -n +2 $< | wc -l) lines)"
 
+# Each run of the drc check covers a draw of the die's windows. Four further draws run on the level's
+# own layout, each in a folder of its own, and the script then gives the windows of those runs and of
+# the whole run, and their union over the die. Every seed runs, also after a failure, and the script
+# fails on a run whose drc check did not pass or whose report is missing. Seed 0 is the default draw.
+DRC_SEEDS := 1 2 3 4
+
+.PHONY: drc-seeds
+drc-seeds: $(BUILD)/final.odb scripts/drc_windows.py
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(LEVEL).toml -j $(THREADS) --only drc --seed $$seed \
+	    --out build/signoff/$(LEVEL).drc_seed_$$seed || echo "drc seed $$seed: exit $$?"; \
+	done
+	python3 scripts/drc_windows.py --def $(BUILD)/final.def build/signoff/$(LEVEL) \
+	  $(foreach seed,$(DRC_SEEDS),$(seed)=build/signoff/$(LEVEL).drc_seed_$(seed))
+
 # Proofs that the surviving mutants change no port, and that the configuration crossing never reaches
 # the cycle in which its answered flag decides. Every task must end in PASS.
 FORMAL := build/formal
