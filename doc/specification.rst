@@ -303,15 +303,17 @@ Floorplan
 
 The ten macros take 10 x 2,793 = 27,930 um2. The standard cells of the re-pipelined netlist take
 7,415 um2. At the specification's starting utilization of 54% the core is about 65,500 um2, a square
-of about 256 um. The floorplan script derives the outline from the synthesized area. The figures
-below are from the layout of the run *Second sign-off*.
+of about 256 um. The floorplan script derived the outline from the synthesized area at RTL freeze,
+and it now keeps that core (255.96 um, 948 rows) for every later netlist of the same RTL, so that the
+die and the pins stay where they are. The netlists of release 1.1, which carry the buffers of the
+fanout limit, start at 54.3%. The figures below are from the layout of the run *Release 1.1*.
 
 =============================  ======================================
 Item                           Value
 =============================  ======================================
 die                            259.2 um square (67,184.6 um2)
 core                           255.96 um square
-starting utilization           53.9% (the specification's 54%)
+starting utilization           53.9% at RTL freeze, 54.3% in release 1.1
 channel of a mirrored pair     23.54 um
 channel of the odd column      15.82 um
 central street                 18.67 um
@@ -664,9 +666,10 @@ they have at 1.0 GHz. Uncertainty (30 ps setup, 8 ps hold), the clock insertion 
 1.0, because the ISP balances the row against the insertion and skew limits whatever the clock. The
 fanout limit is the same in both grades. Scan shift stays at 100 MHz and ``ring_clk`` at 100 MHz.
 
-The grade's settings stand together in one file of the flow, by stage: the period for the constraints
-and, for the floorplan, the core side of release 1.0 (255.96 um, 948 rows), so that the die is again
-the 259.2 um square. Every other stage runs as in release 1.0. The hand-off views of the grade carry
+The grade's settings stand together in one file of the flow, by stage. It sets only the period for
+the constraints, because every stage met its targets at the grade's period with the settings of
+release 1.0 (run *Speed grade at 1.2 GHz*). The floorplan keeps the core fixed at RTL freeze in both
+grades, so that the die is again the 259.2 um square. The hand-off views of the grade carry
 the grade in their title lines and library names, and its pin-order file must equal release 1.0's in
 every line after the title.
 
@@ -703,6 +706,8 @@ RMAX    Cells                 Flip-flops
 RMAX = 5 comes nearest and is chosen (run record *Trial synthesis at RMAX 3, 4 and 5*). Its count
 is 16% under the estimate, and no logic is added to reach it. The RTL was then re-pipelined for the
 filter products, and its netlist has 47,134 cells and 9,224 flip-flops (run *Placement at RMAX 5*).
+The fanout limit of release 1.1 added buffers, and synthesis now gives 51,643 cells at 1.0 GHz and
+51,567 at 1.2 GHz (run *Release 1.1*), about 3% over the estimate.
 Sizes elsewhere in this document are given for RMAX = 5 where they depend on it.
 
 =========================  =============

@@ -161,3 +161,39 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - 9,470.2
+   * - `Release 1.1 <release_1_1.rst>`_, 1.0 GHz macro, release run
+     - 8c2131e
+     - SIGNOFF PASS (release bars)
+     - +138.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,263.2
+   * - `Release 1.1 <release_1_1.rst>`_, 1.0 GHz pair, with --record
+     - 8c2131e
+     - SIGNOFF OPEN (three tool items)
+     - flat +122.9
+     - 0 (flat)
+     - flat +9.6
+     - 0
+     - 0
+     - n/a
+   * - `Release 1.1 <release_1_1.rst>`_, 1.2 GHz macro, release run
+     - 8c2131e
+     - SIGNOFF PASS (release bars)
+     - +77.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 9,470.2
+   * - `Release 1.1 <release_1_1.rst>`_, 1.2 GHz pair, with --record
+     - 8c2131e
+     - SIGNOFF OPEN (three tool items)
+     - flat +69.2
+     - 0 (flat)
+     - flat +9.9
+     - 0
+     - 0
+     - n/a

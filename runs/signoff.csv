@@ -29,17 +29,31 @@ milkweed_dof_1200mhz,setup_slack_ns,0.077519
 milkweed_dof_1200mhz,synth_cells,51567
 milkweed_dof_1200mhz,timed_endpoints,40513
 milkweed_dof_1200mhz,wire_length_um,708560
+milkweed_dof_1200mhz_pair,bench_cycles,7379
+milkweed_dof_1200mhz_pair,cell_area_um2,24.3194
+milkweed_dof_1200mhz_pair,core_area_um2,3359.23
+milkweed_dof_1200mhz_pair,die_area_um2,138848
+milkweed_dof_1200mhz_pair,excepted_endpoints,50
+milkweed_dof_1200mhz_pair,exceptions,6
+milkweed_dof_1200mhz_pair,hold_slack_ns,-0.216758
+milkweed_dof_1200mhz_pair,max_delays_ns,5.95755
+milkweed_dof_1200mhz_pair,period_ns,0.833
+milkweed_dof_1200mhz_pair,power_mw,199.176
+milkweed_dof_1200mhz_pair,setup_slack_ns,-0.133633
+milkweed_dof_1200mhz_pair,synth_cells,0
+milkweed_dof_1200mhz_pair,timed_endpoints,2068
+milkweed_dof_1200mhz_pair,wire_length_um,4824.07
 milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
 milkweed_dof_pair,die_area_um2,138848
 milkweed_dof_pair,excepted_endpoints,50
 milkweed_dof_pair,exceptions,6
-milkweed_dof_pair,hold_slack_ns,-0.210478
+milkweed_dof_pair,hold_slack_ns,-0.222665
 milkweed_dof_pair,max_delays_ns,6.35
 milkweed_dof_pair,period_ns,1
-milkweed_dof_pair,power_mw,171.593
-milkweed_dof_pair,setup_slack_ns,-0.082068
+milkweed_dof_pair,power_mw,174.024
+milkweed_dof_pair,setup_slack_ns,-0.078641
 milkweed_dof_pair,synth_cells,0
 milkweed_dof_pair,timed_endpoints,2068
-milkweed_dof_pair,wire_length_um,4828.1
+milkweed_dof_pair,wire_length_um,4826.78
