@@ -343,11 +343,11 @@ each pin within its own share.
 Share                    Limit      ``VDD``, 1.0 GHz   ``VSS``, 1.0 GHz   ``VDD``, 1.2 GHz   ``VSS``, 1.2 GHz
 =======================  =========  =================  =================  =================  =================
 Macro, from its M9 pins  2%         0.764% (5.35 mV)   0.969% (6.79 mV)   1.064% (7.45 mV)   1.178% (8.24 mV)
-ISP grid, to the pins    1%         not measured       not measured       not measured       not measured
+ISP grid, to the pins    1%         0.111% (0.78 mV)   0.122% (0.86 mV)   0.132% (0.93 mV)   0.163% (1.14 mV)
 =======================  =========  =================  =================  =================  =================
 
-The drop is given at the TT supply of 0.70 V. The drop in the pairs' strips was not measured on the
-layouts of release 1.1. On the sustained workload of the testbench at TT, each copy draws 87.0 mW at
+The drop is given at the TT supply of 0.70 V. The ISP grid's row is the drop in each grade's pair,
+whose own grid feeds both copies. On the sustained workload of the testbench at TT, each copy draws 87.0 mW at
 1.0 GHz (about 124 mA) and 99.6 mW at 1.2 GHz (about 142 mA), of which 30 mW are the ten SRAMs at
 3 mW each in both grades. The 1.2 GHz workload runs ``clk`` at 834 ps. These figures are estimates,
 because the SRAM model is typical-only and each SRAM is counted at a fixed 3 mW whatever the clock,
