@@ -30,7 +30,7 @@ if {[info exists ::env(BLACKBOX)]} {
         lappend options -blackbox $module
     }
 }
-read_rtl -top $::env(DESIGN) {*}$options [lsort [glob rtl/*.v]]
+read_rtl -top $::env(DESIGN) {*}$options [lsort [glob $::env(RTL_DIR)/*.v]]
 link_design
 
 # Clock gates are instantiated in the RTL. Keep each one, also where its enable is constant.
