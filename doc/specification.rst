@@ -673,6 +673,96 @@ grades, so that the die is again the 259.2 um square. The hand-off views of the 
 the grade in their title lines and library names, and its pin-order file must equal release 1.0's in
 every line after the title.
 
+ECO 1: one-sided blur
+---------------------
+
+Release 1.2 adds one setting, ``above_only``, to both released grades as a functional ECO on their
+routed databases. With it set, only pixels whose depth code is at or above the focus are blurred. The
+levels ``milkweed_dof_eco1`` and ``milkweed_dof_1200mhz_eco1`` carry the change, each with its pair
+(``milkweed_dof_eco1_pair`` and ``milkweed_dof_1200mhz_eco1_pair``). The levels of releases 1.0 and
+1.1 keep their RTL, scripts and databases and do not have it.
+
+Function
+~~~~~~~~
+
+CONTROL (0x03) gains bit 1, ``above_only``, read-write, staged and reset to 0. REVISION (0x06) is new
+and reads 0x01. The released macros read 0 at 0x06 like at every unlisted address, so software can
+tell them apart. The radius bin of the section *Radius-bin map* becomes 0 when bypass is set, or when
+``above_only`` is set and depth < focus. Otherwise it is unchanged. ``above_only`` travels with focus,
+strength and bypass through every copy of the settings (staged, committed, the transfer register, the
+compute side's copy, its holding set and its active set), so the commit, answer and stripe rules of
+*milkweed-dof interface* hold for it unchanged, and a stripe never mixes old and new values. The
+coefficient tables and the arithmetic do not change.
+
+The RTL change stands as a patch in ``eco/eco1/rtl.patch``, together with the patches of the model,
+its vector generator and the testbench. ``make eco-src`` applies them, in the order of
+``eco/eco1/series``, to a copy of the frozen sources in ``build/eco1/src``.
+
+Method
+~~~~~~
+
+The edit is written by hand in ``flow/eco1.tcl`` and starts from each grade's released routed
+database (after fill). It finds every object by name, adds six scan flip-flops (three on ``ring_clk``,
+three on ``clk``) under the names that synthesis gives these registers, and connects them as follows.
+
+* Each new register's next state is that of its ``bypass`` twin, which the patch gives the same
+  enable and reset. The twin's next-state gates that see its own bit or its source bit are copied,
+  with the ``above_only`` bits in their place, and the enable and reset terms are shared.
+* The read path ORs the new bits into the next ring byte: CONTROL bit 1 on a read of 0x03 and
+  REVISION bit 0 on a read of 0x06, where the released read mux gives 0.
+* The input stage forms depth >= focus as the carry of depth + ~focus + 1 over the registers'
+  outputs, and one gate folds ``above_only`` into the bypass term of every ``distance`` bit.
+* Each new flip-flop follows its twin in the twin's scan chain, so ring flip-flops join chain 16 and
+  compute ones a compute chain, with the chains' edge order and ends kept.
+* A new clock or scan-enable pin takes the nearest net of its twin's tree, of the same source and
+  polarity, that has fewer than 10 loads, because the fanout limit holds there too.
+
+The patched RTL is synthesized only as the reference of the equivalence checks. Fill is lifted for
+the edit and put back in its place wherever no new cell stands. Only the start cells of the fill that
+stood under new cells are removed, and the gaps around the new cells are filled anew. The new cells
+are legalized with every start cell locked. All start cells and every start net that the edit did not
+reach are held while setup and hold are repaired with buffers on the global routes (``scan_en``
+free, as in the route stage). The changed nets are then routed in detail. On the extracted wires no
+scene may end below the released database's worst slack, or below the route stage's margins of 5 ps
+setup and 10 ps hold where the release had more. Two further repair rounds on extracted wires are
+allowed before the stage fails.
+
+Targets
+~~~~~~~
+
+The targets are counted from the patch, without fill cells, and were set before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Item
+     - Bound
+     - Derivation
+   * - Cells added by the edit
+     - 63
+     - 6 flip-flops, at most 30 copied next-state gates (5 a register), 10 read-path gates, 16
+       carry gates and the folding gate
+   * - Cells added in all
+     - 110
+     - the edit, up to 4 clock or scan-enable buffers and up to 43 repair buffers (about one for
+       each new scan hop, new path and shared net that gains a load)
+   * - Start cells moved, resized or removed
+     - 0
+     - fill under new cells aside
+   * - Nets rerouted
+     - 400
+     - about 110 new nets, about 65 start nets whose pins change, and their neighbours that the
+       router rips up
+   * - Pins, pin order, outline, supply grid and SRAM placement
+     - unchanged
+     -
+
+Each ECO level keeps the limits of the level it starts from. Its sign-off configuration checks
+``pins``, ``pin_order``, ``outline`` and ``placement`` against the start database, with the fill
+cells of the start (``FILL_*``) excepted, and holds the cells added and nets rerouted to these
+bounds.
+
 Test
 ----
 
