@@ -185,11 +185,19 @@ Address  Name        Access      Reset       Content
 0x00     ID          RO          0xD5        {4'hD, RMAX[3:0]}
 0x01     FOCUS       RW, staged  0x00        focus depth
 0x02     STRENGTH    RW, staged  0x00        bin = (abs(depth - focus) x strength + 32) >> 6, clamped
-0x03     CONTROL     RW, staged  0x00        bit 0 bypass (every bin 0), bits 7:1 read 0
+0x03     CONTROL     RW, staged  0x00        bit 0 bypass (every bin 0), bit 1 above_only (ECO 1 levels,
+                                             bin 0 for depth < focus), bits 7:2 read 0
 0x04     COMMIT      WO          \-          a write with bit 0 set commits the staged set, reads 0
 0x05     STATUS      RO, W1C     0x00        bit 0 commit pending (RO), bit 1 protocol error (W1C),
                                              bit 2 framing error (W1C), bits 7:3 read 0
+0x06     REVISION    RO          0x01        ECO 1 levels only; the released levels read 0 here
 =======  ==========  ==========  ==========  ===========================================================
+
+The levels of ECO 1 (``milkweed_dof_eco1``, ``milkweed_dof_1200mhz_eco1`` and their pairs) add
+CONTROL bit 1 and REVISION. On the levels of releases 1.0 and 1.1, CONTROL bit 1 is ignored on write
+and reads 0, and 0x06 is an unlisted address that reads 0, so software reads REVISION to tell the two
+apart. With ``above_only`` set, a pixel whose depth is below the focus gets bin 0. With it clear, or at
+depth >= focus, the bin is as above, and bypass still gives bin 0 everywhere.
 
 A read of a staged register returns the staged value, and a read of ``STATUS`` clears nothing. The
 reset settings give bin 0 everywhere, and the output is then the input's centre columns.
@@ -212,13 +220,13 @@ active at once (see Resets).
 Configuration crossing
 ----------------------
 
-The transfer register (focus, strength, bypass and an answer bit) is loaded only at the launch of a
-transfer and has no reset, so it cannot change while the compute side samples it. The ring side raises
-the request one ``ring_clk`` cycle after loading it. When the compute side sees the request with its
-acknowledge low, it copies the register and raises the acknowledge at once. The ring side drops the
-request when it sees the acknowledge, and the compute side drops the acknowledge when it sees the
-request low. Request, acknowledge, need and the protocol-error level each pass a two-stage
-synchronizer.
+The transfer register (focus, strength, bypass, ``above_only`` on the ECO 1 levels, and an answer bit)
+is loaded only at the launch of a transfer and has no reset, so it cannot change while the compute side
+samples it. The ring side raises the request one ``ring_clk`` cycle after loading it. When the compute
+side sees the request with its acknowledge low, it copies the register and raises the acknowledge at
+once. The ring side drops the request when it sees the acknowledge, and the compute side drops the
+acknowledge when it sees the request low. Request, acknowledge, need and the protocol-error level each
+pass a two-stage synchronizer.
 
 From idle the ring side launches, in order of priority:
 
