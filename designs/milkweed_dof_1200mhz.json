@@ -65,7 +65,8 @@
       "+test=protocol",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=ring"
+      "+test=ring",
+      "+test=classify"
     ]
   },
   "spec": "doc/specification.rst",

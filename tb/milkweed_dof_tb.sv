@@ -861,6 +861,71 @@ module milkweed_dof_tb;
     expect_flag(2, 1'b0);
   endtask
 
+  // The output is held and then let go one pixel at a time, each time the input has stood still for
+  // 20 cycles. Every producing pixel after the first D then waits in the skid buffer for its credit,
+  // and so does the first output pixel of the second stripe, because the drain before it used the
+  // last credit. The marks of a waiting pixel must be those of its own column and line.
+  task automatic run_classify();
+    int records [2];
+    int first;
+    int quiet;
+    int position;
+    int offset;
+    int width;
+    int waited_at;
+    int line_ends;
+    int stripe_starts;
+    longint last_accepted;
+    longint last_delivered;
+    records = '{LINES_1 + 9, LINES_1 + 10};
+    configure(LINES_1);
+    hold_out_ready = 1'b1;
+    first = in_write;
+    stripe(records[0], 1'b1);
+    stripe(records[1], 1'b1);
+    waited_at = -1;
+    line_ends = 0;
+    stripe_starts = 0;
+    while (exp_read != exp_write) begin
+      quiet = 0;
+      last_accepted = accepted;
+      while (quiet < 20) begin
+        @(posedge clk);
+        quiet = accepted == last_accepted ? quiet + 1 : 0;
+        last_accepted = accepted;
+      end
+
+      // the last pixel taken is the one that waits, or the drain after it
+      position = in_read - 1 - first;
+      if (position != waited_at) begin
+        waited_at = position;
+        offset = position;
+        foreach (records[i]) begin
+          width = rec_width(records[i]);
+          if (offset >= 0 && offset < width * (rec_lines(records[i]) - 1)) begin
+            if (offset / width >= RMAX && offset % width == width - 1)
+              line_ends++;
+            if (offset / width == RMAX && offset % width == 2 * RMAX)
+              stripe_starts++;
+          end
+          offset -= width * rec_lines(records[i]);
+        end
+      end
+
+      // one pixel out, one credit back
+      last_delivered = delivered;
+      force_out_ready = 1'b1;
+      while (delivered == last_delivered && exp_read != exp_write)
+        @(posedge clk);
+      force_out_ready = 1'b0;
+    end
+    hold_out_ready = 1'b0;
+    $display("pixels that waited for a credit: %0d line ends, %0d stripe starts", line_ends, stripe_starts);
+    if (line_ends == 0 || stripe_starts == 0)
+      fail("no line end or no stripe start waited for a credit, so the marks of a waiting pixel went unchecked");
+    expect_flag(1, 1'b0);
+  endtask
+
   task automatic run_drain();
     int held;
     configure(DRAIN_A);
@@ -1427,6 +1492,7 @@ module milkweed_dof_tb;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
+      "classify": run_classify();
       "drain": run_drain();
       "lines": run_lines();
       "bins": run_bins();
