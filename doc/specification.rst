@@ -819,10 +819,10 @@ Verification
 
 The reference model (``model/dof_model.py``) defines every width and rounding, and the testbench
 ``tb/milkweed_dof_tb.sv`` compares every output pixel and marker with vectors that
-``model/gen_vectors.py`` writes from it. Its eleven runs cover full-rate streaming, random stalls,
+``model/gen_vectors.py`` writes from it. Its twelve runs cover full-rate streaming, random stalls,
 the drain under backpressure, stripes of 1 to 11 lines, bin edges and clamps, SRAM rewrites, commits
-inside a frame, protocol errors, each reset in every phase of the configuration handshake and the
-ring node. The pair bench ``tb/milkweed_dof_pair_tb.sv`` checks the bus latency of two cycles, a reset
+inside a frame, protocol errors, each reset in every phase of the configuration handshake, the ring
+node, and the marks of pixels that wait for a credit (``test=classify``). The pair bench ``tb/milkweed_dof_pair_tb.sv`` checks the bus latency of two cycles, a reset
 of the west copy in mid-traffic, a reset of the east copy inside a frame whose new set was committed
 after the frame start, filtering work with stalls, drains and short stripes on each copy in turn,
 and both ring nodes.
@@ -863,13 +863,13 @@ task that covers the case in question.
      - Caught by every run of both benches (``test=east_reset`` in the sign-off draw). The SRAM
        model fails a run in which a macro is selected on the edge after a read, which the schedule
        of the line buffer never does.
-   * - ``classify`` inverted as the load condition of the class registers of ``dof_input``
-     - 1.2 GHz macro
-     - Open. Caught at 1.0 GHz by ``test=stalls +seed=1``, which sees a wrong end-of-line mark at
-       cycle 1,408. The same run at 833 ps passes, and so does every other run of the grade's draw.
-       Why the period changes the outcome was not traced. The bench is frozen for the speed grade,
-       so no run was added. The mutants check of the grade
-       passes with 17 of 20 control mutants caught.
+   * - ``classify`` inverted as the load condition of ``class_marks`` in ``dof_input``
+     - 1.2 GHz macro, until release 1.2
+     - Caught at both periods by ``test=classify``. Only a pixel that waits for a credit picks up
+       wrong marks, and in ``test=stalls +seed=1`` a waiting pixel fell on a marked column at
+       1.0 GHz only, because the random waits are drawn per ``clk`` cycle while the stripes start
+       after ring transfers. ``test=classify`` holds the output so that every producing pixel waits,
+       and fails if no line end or stripe start waited (record *Classify mutant*).
 
 The proofs run from the project root as ``sby -f -d build/formal/NAME
 tests/mutants/mutant_observers.sby NAME``, with NAME the task, and the mutations are kept as patches
