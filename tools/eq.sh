@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# tools/eq.sh NETLIST FOLDER [STAGES]
+# tools/eq.sh NETLIST FOLDER [STAGES [RTL]]
 set -euo pipefail
 
 netlist=$(realpath "$1")
 stages=$(realpath "${3:-$BUILD/synth_stages}")
+rtl=$(realpath "${4:-rtl}")
 root=$(pwd)
 work=$(realpath -m "$2")
 rm -rf "$work/in"
@@ -16,7 +17,7 @@ for lib in $LIB_FILES; do
     libraries+=(--lib "$lib")
 done
 (cd "$root" && $EQ_REF --top "$DESIGN" -G "RMAX=$RMAX" "${libraries[@]}" \
-    --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" rtl/*.v)
+    --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$rtl"/*.v)
 touch "$work/in/ref.v.boxes"
 
 # the scan outputs are not in the reference, so the copy of the netlist loses them too
@@ -61,5 +62,7 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 
+# The job's own budget ends a search as no answer (exit 2). The outer limit only guards against a
+# run that hangs past it.
 cd "$work"
-$EQ_TOOL --config job.yaml
+timeout --kill-after=60 $((EQ_WALL_S + 600)) $EQ_TOOL --config job.yaml
