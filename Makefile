@@ -18,16 +18,25 @@ RMAX ?= 5
 # A speed grade builds the same RTL at another clock, with its settings in flow/grades/GRADE.mk and
 # a sign-off level of its own. Without GRADE, make builds the 1.0 GHz macro of release 1.0.
 GRADE ?=
-LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 GRADE_SETTINGS :=
 ifneq ($(GRADE),)
 include flow/grades/$(GRADE).mk
 endif
+
+# ECO=eco1 builds a grade's ECO level: the patched RTL, and a layout edited from the grade's
+# released routed database
+ECO ?=
+BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/.stamps
 REPORTS := $(BUILD)/reports
 SDC := constraints/$(DESIGN).sdc
-RTL := $(sort $(wildcard rtl/*.v))
+ECO_DIR := eco/eco1
+ECO_SRC := build/eco1/src
+RTL_NAMES := $(sort $(notdir $(wildcard rtl/*.v)))
+RTL_DIR := $(if $(ECO),$(ECO_SRC)/rtl,rtl)
+RTL := $(addprefix $(RTL_DIR)/,$(RTL_NAMES))
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -55,7 +64,7 @@ TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
 # xp cells are barred as in the kit's own flow, for pin access.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* SDF* ICG*
 
-export DESIGN LEVEL RMAX BUILD REPORTS SDC PLATFORM TECH_LEF CELL_LEFS MACRO_LEF MACRO_LIB
+export DESIGN LEVEL RMAX BUILD RTL_DIR REPORTS SDC PLATFORM TECH_LEF CELL_LEFS MACRO_LEF MACRO_LIB
 export LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES DONT_USE THREADS EQ_REF EQ_TOOL EQ_WALL_S
 
 # A stage reruns when the content of its inputs changes. Its key file holds their hashes and is
@@ -79,6 +88,7 @@ SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB
 .PHONY: scan-shift xprop slvt clock-tree pair pair-timing signoff proofs signoff-ci-grades early-grades
 .PHONY: pair-floorplan pair-power pair-place pair-cts pair-route pair-gds pair-picture
 FORCE:
+.DEFAULT_GOAL := all
 
 all: gds views picture
 
@@ -121,6 +131,7 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).key
 	  $(PNR) -log $(REPORTS)/$(1).log flow/$(1).tcl
 endef
 
+ifeq ($(ECO),)
 $(eval $(call stage,floorplan,synth.v))
 $(eval $(call stage,macros,floorplan.odb))
 $(eval $(call stage,pins,macros.odb))
@@ -135,6 +146,33 @@ $(eval $(call stage,route,cts.odb))
 $(eval $(call stage,eco,route.odb))
 $(eval $(call stage,fill,eco.odb))
 $(eval $(call stage,final,fill.odb,flow/stream_gds.py))
+else
+# The ECO's edit starts from the grade's released routed database, which its own make builds.
+BASE_BUILD := build/$(BASE_LEVEL)
+
+$(BASE_BUILD)/final.odb: FORCE
+	$(MAKE) --no-print-directory ECO= gds
+
+$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/.applied ;
+
+eco1: $(BUILD)/eco1.odb
+
+$(STAMPS)/eco1.key: $(BASE_BUILD)/final.odb FORCE
+	$(call key,$(BASE_BUILD)/final.odb flow/eco1.tcl $(wildcard flow/common/*.tcl) $(SDC) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
+
+$(BUILD)/eco1.odb: $(STAMPS)/eco1.key
+	@mkdir -p $(REPORTS)
+	STAGE=eco1 INPUT=$(BASE_BUILD)/final.odb OUTPUT=$@ $(PNR) -log $(REPORTS)/eco1.log flow/eco1.tcl
+
+$(eval $(call stage,final,eco1.odb,flow/stream_gds.py))
+
+# the layout with the ECO's cells marked
+all: $(BUILD)/eco_cells.png
+
+$(BUILD)/eco_cells.png: $(BUILD)/final.odb flow/eco1_picture.tcl
+	ECO_CELLS=$(REPORTS)/eco1_cells.txt PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ \
+	  PICTURE_DETAIL=$(BUILD)/eco_cells_detail.png $(PICTURE) flow/eco1_picture.tcl
+endif
 
 place: repair
 ci-flow: scan_stitch
@@ -168,7 +206,7 @@ $(BUILD)/layout.png: $(BUILD)/final.odb flow/picture.tcl
 # hand-off views: abstract, pin order, netlist, parasitics and constraints, then one Liberty
 # model a corner, each in a session of its own
 BLOCK_VIEWS := $(BUILD)/views
-COMMITTED_VIEWS := views$(if $(GRADE),/$(GRADE))
+COMMITTED_VIEWS := views$(if $(GRADE)$(ECO),/)$(subst $(eval) ,_,$(strip $(GRADE) $(ECO)))
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv
 
@@ -191,9 +229,9 @@ views-commit: views
 $(BLOCK_VIEWS)/$(DESIGN).v $(BLOCK_VIEWS)/$(DESIGN).spef: $(BLOCK_VIEWS)/$(DESIGN).lef
 
 # hand-off set: what the integrator receives, in one folder with a manifest of sha256 sums
-HANDOFF := build/handoff$(if $(GRADE),_$(GRADE))
+HANDOFF := build/handoff$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 HANDOFF_MODES := func shift
-HANDOFF_RTL := $(filter-out rtl/$(DESIGN)_pair.v,$(RTL))
+HANDOFF_RTL := $(addprefix rtl/,$(filter-out $(DESIGN)_pair.v,$(RTL_NAMES)))
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst
 HANDOFF_FILES := $(DESIGN).gds $(VIEW_FILES) $(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN).f $(HANDOFF_RTL) $(HANDOFF_DOCS)
@@ -209,7 +247,11 @@ $(addprefix $(HANDOFF)/,$(VIEW_FILES) $(DESIGN).v $(DESIGN).spef): $(HANDOFF)/%:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(HANDOFF)/,$(HANDOFF_RTL) $(HANDOFF_DOCS)): $(HANDOFF)/%: %
+$(addprefix $(HANDOFF)/,$(HANDOFF_DOCS)): $(HANDOFF)/%: %
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_RTL)): $(HANDOFF)/rtl/%: $(RTL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -365,6 +407,31 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 	done; \
 	exit $$status
 
+# Sign-off judges fanout only on the nets that it times, so the scan_en tree and the tie nets are
+# counted against the limit of the constraints from each final DEF.
+FANOUT_LIMIT ?= 10
+FANOUT_DEF ?= $(BUILD)/final.def
+FANOUT_LEFS ?= $(CELL_LEFS) $(MACRO_LEF)
+PAIR_FANOUT_DEF ?= $(PAIR_BUILD)/final.def
+PAIR_FANOUT_LEFS ?= $(CELL_LEFS) $(PAIR_MACRO_LEF)
+
+.PHONY: fanout-check pair-fanout-check
+fanout-check: $(FANOUT_DEF) scripts/check_fanout.py
+	python3 scripts/check_fanout.py --limit $(FANOUT_LIMIT) $(addprefix --lef ,$(FANOUT_LEFS)) $(FANOUT_DEF)
+
+pair-fanout-check: $(PAIR_FANOUT_DEF) scripts/check_fanout.py
+	python3 scripts/check_fanout.py --limit $(FANOUT_LIMIT) $(addprefix --lef ,$(PAIR_FANOUT_LEFS)) $(PAIR_FANOUT_DEF)
+
+# the final netlist against the RTL that the level was built from, with the stages of its synthesis
+EQ_RTL ?= $(RTL_DIR)
+EQ_STAGES ?= $(BUILD)/synth_stages
+EQ_FINAL ?= $(BUILD)/eq_final
+
+.PHONY: eq-final
+eq-final: EQ_NETLIST = $(BUILD)/final.v
+eq-final:
+	$(EQ) $(EQ_NETLIST) $(EQ_FINAL) $(EQ_STAGES) $(EQ_RTL)
+
 # Every level of every grade is rebuilt and signed off, each macro at the release bars and each pair,
 # whose open items are the sign-off command's, without them. SIGNOFF_FLAGS=--record writes the pairs'
 # figures into runs/signoff.csv; a release run cannot record, so the macros' are written by runs of
@@ -372,7 +439,9 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 # All steps run, also after a failure; the failed ones are listed at the end. (A recipe line that
 # names $(MAKE) runs even under make -n, so the sign-off runs stand on lines of their own.)
 SIGNOFF_GRADES := 1200mhz
-OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing proofs $(if $(GRADE),pin-order-release)
+OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO),,proofs) \
+  fanout-check pair-fanout-check eq-final \
+  $(if $(GRADE)$(ECO),pin-order-release)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
@@ -381,6 +450,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-level || echo "$(LEVEL) build" >> $(SIGNOFF_FAILED)
 	for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-level || echo "$(DESIGN)_$$grade build" >> $(SIGNOFF_FAILED); \
+	done
+	for grade in "" $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade ECO=eco1 signoff-level \
+	    || echo "$(DESIGN)$${grade:+_$$grade}_eco1 build" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -520,9 +593,75 @@ early-grades:
 	done; \
 	exit $$status
 
+# The ECO levels in continuous integration: the bench, coverage and mutants of the patched copies
+# (the 1.2 GHz level runs its bench alone, as the grades do), and an early run of each ECO level on
+# the patched RTL's synthesized netlist, since CI does not route the released base. The 1.0 GHz
+# macro and pair run side by side.
+ECO_LEVELS := $(DESIGN)_eco1 $(addprefix $(DESIGN)_,$(addsuffix _eco1,$(SIGNOFF_GRADES)))
+
+.PHONY: signoff-ci-eco early-eco
+signoff-ci-eco: $(ECO_SRC)/.applied
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(DESIGN)_eco1.ci > build/signoff/$(DESIGN)_eco1.ci.log 2>&1 & block=$$!; \
+	signoff run signoff/$(DESIGN)_eco1_pair.toml -j 6 --only lock,design,bench,mutants \
+	  --out build/signoff/$(DESIGN)_eco1_pair.ci > build/signoff/$(DESIGN)_eco1_pair.ci.log 2>&1 & pair=$$!; \
+	wait $$block || status=1; \
+	wait $$pair || status=1; \
+	cat build/signoff/$(DESIGN)_eco1.ci.log build/signoff/$(DESIGN)_eco1_pair.ci.log; \
+	for level in $(filter-out $(DESIGN)_eco1,$(ECO_LEVELS)); do \
+	  for part in $$level $${level}_pair; do \
+	    signoff run signoff/$$part.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$$part.ci \
+	      > build/signoff/$$part.ci.log 2>&1 || status=1; \
+	    cat build/signoff/$$part.ci.log; \
+	  done; \
+	done; \
+	exit $$status
+
+early-eco: $(ECO_SRC)/.applied
+	status=0; \
+	for grade in "" $(SIGNOFF_GRADES); do \
+	  level=$(DESIGN)$${grade:+_$$grade}_eco1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade ECO=eco1 synth synth-pair || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --early build/$$level/synth.v || status=1; \
+	  signoff run signoff/$${level}_pair.toml -j $(THREADS) -D macro_views=views/$${grade:+$${grade}_}eco1 \
+	    --early build/$${level}_pair/synth.v || status=1; \
+	done; \
+	exit $$status
+
 ci:
 	scripts/ci.sh signoff-ci check-generated proofs ci-flow check-floorplan sdc-check eq early early-pair \
-	  signoff-ci-grades early-grades
+	  signoff-ci-grades early-grades eco-src signoff-ci-eco early-eco
 
 clean:
 	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq
+
+# ECO 1: the patches in eco/eco1, applied in the order of its series file to a copy of the frozen
+# RTL, bench, model and vectors; the vectors are then written again by the patched generator
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,$(shell cat $(ECO_DIR)/series))
+ECO_FROZEN := $(addprefix rtl/,$(RTL_NAMES)) $(wildcard tb/* tb/models/* model/*.py tests/cases/*)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.applied
+
+$(ECO_SRC)/.applied: $(ECO_FROZEN) $(ECO_DIR)/series $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --no-backup-if-mismatch < $$patch; \
+	done
+	python3 $(ECO_SRC)/model/gen_vectors.py $(ECO_SRC)/tests/cases
+	touch $@
+
+# The ECO's own mutants, each applied to a fresh copy of the patched sources and run through every
+# run of the grade's ECO bench. Every mutant must fail a run and the unmutated copy must pass all of
+# them. Four copies build and run at a time, for about 15 minutes in all.
+ECO_MUTANTS := $(sort $(wildcard $(ECO_DIR)/mutants/*.patch))
+ECO_DESIGN := designs/$(BASE_LEVEL)_eco1.json
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/.applied $(ECO_DESIGN) $(ECO_MUTANTS) scripts/eco_mutants.sh
+	scripts/eco_mutants.sh $(ECO_DESIGN) $(ECO_MUTANTS)
