@@ -166,6 +166,18 @@ $(BUILD)/eco1.odb: $(STAMPS)/eco1.key
 
 $(eval $(call stage,final,eco1.odb,flow/stream_gds.py))
 
+# the worst paths through the ECO's cells at SS and FF in both modes, on sign-off's parasitics
+eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    TIMING_MODE=$$mode CORNER=$$corner CHECK_DB=$(BUILD)/final.odb ECO_CELLS=$(REPORTS)/eco1_cells.txt \
+	      SPEF=build/signoff/$(LEVEL)/parasitics/$$corner.spef \
+	      $(PNR) -log $(REPORTS)/eco_paths_$${mode}_$$corner.log scripts/eco_paths.tcl > /dev/null; \
+	    awk -v tag="$$mode $$corner" '/^Startpoint/ {from = $$2} /^Endpoint/ {to = $$2} \
+	      /slack \(/ {print tag ": " from " to " to ", slack " $$1 " ps"}' $(REPORTS)/eco_paths_$${mode}_$$corner.log; \
+	  done; \
+	done
+
 # the layout with the ECO's cells marked
 all: $(BUILD)/eco_cells.png
 
@@ -441,7 +453,7 @@ eq-final:
 SIGNOFF_GRADES := 1200mhz
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO),,proofs) \
   fanout-check pair-fanout-check eq-final \
-  $(if $(GRADE)$(ECO),pin-order-release)
+  $(if $(GRADE)$(ECO),pin-order-release) $(if $(ECO),eco-mutants)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
@@ -658,7 +670,8 @@ $(ECO_SRC)/.applied: $(ECO_FROZEN) $(ECO_DIR)/series $(ECO_PATCHES)
 
 # The ECO's own mutants, each applied to a fresh copy of the patched sources and run through every
 # run of the grade's ECO bench. Every mutant must fail a run and the unmutated copy must pass all of
-# them. Four copies build and run at a time, for about 15 minutes in all.
+# them. As many copies build and run at a time as the flow has threads. It takes too long for CI, so
+# it runs in make signoff on each ECO level.
 ECO_MUTANTS := $(sort $(wildcard $(ECO_DIR)/mutants/*.patch))
 ECO_DESIGN := designs/$(BASE_LEVEL)_eco1.json
 

@@ -3,7 +3,8 @@ milkweed-dof design review
 
 The plan was reviewed against the requirements before design work began. Each finding is a concrete
 case worked through the plan until it fails. R1 to R15 come from the review of the plan, R16 to R18
-from a second review of the same plan, and R19 to R21 from the review of release 1.0. Bench runs are
+from a second review of the same plan, R19 to R21 from the review of release 1.0, E1 to E5 from the
+review of the plan of ECO 1 (release 1.2) and F9 to F11 from the review of release 1.1. Bench runs are
 named by their ``test`` argument, flow runs by their record in runs/, and the project's own checks by
 their make target. The own checks ran on the signed-off layouts of both speed grades in the run
 *Release 1.1*.
@@ -169,3 +170,66 @@ their make target. The own checks ran on the signed-off layouts of both speed gr
        scan-enable and clock-gate enable nets, set in the constraints of both grades and repaired to,
        the clock tree included. The 1.0 GHz macro was rebuilt and signed off again.
      - sign-off ``electrical`` of both macros (*Fanout limit*, *Speed grade at 1.2 GHz*, *Release 1.1*)
+   * - E1
+     - The ECO's plan left the reference model unchanged. With focus 128, strength 64 and
+       ``above_only`` set, a pixel of depth 0 gets bin 0 from the RTL but bin 20 from the model, so
+       either the bench fails or no stripe sets the bit. The register test also expected 0 at 0x06.
+     - serious
+     - The ECO's patches change the model's bin function, its stripe settings and the vector
+       generator, and the register test expects REVISION. The ECO's own mutants include the zero-force
+       term and the new register bits.
+     - The ECO bench on the patched copy (stripes at depth = focus - 1, focus and focus + 1 with
+       ``above_only`` and bypass in each combination, REVISION read), ``make eco-mutants``
+   * - E2
+     - A new flip-flop stitched between two scan flip-flops has a bare SI hop, which can miss hold by
+       10 to 20 ps at FF. The release flow's ECO stage ran only the design repair and compared with
+       its own input.
+     - serious
+     - The ECO stage repairs setup and hold after the edit, with buffers only and ``scan_en`` free,
+       and fails when a scene ends below the released database's worst slack (or the route stage's
+       margins where the release had more).
+     - Sign-off of both ECO macros at SS and FF in both modes, with the before-and-after table
+       (*ECO 1*)
+   * - E3
+     - Starting before fill, the fill stage adds tens of thousands of cells, so no bound on added
+       cells holds. Starting after fill, removed fill fails "no start cell removed".
+     - serious
+     - The ECO starts after fill, keeps every fill cell where no new cell stands and refills the gaps
+       around the new cells. Sign-off's frozen check does not count fill cells, and the ECO's own
+       targets count cells without fill.
+     - The ``[frozen]`` figures of the first ECO run (*ECO 1*)
+   * - E4
+     - A netlist difference against the routed release lists about 12,000 repair and clock buffers and
+       9,000 scan flip-flops, and against its synthesis the automatic names are renumbered. Neither is
+       the patch.
+     - serious
+     - The edit is written by hand in the ECO stage from the RTL patch. The patched RTL's synthesis is
+       only the equivalence reference.
+     - Sign-off ``equiv`` and ``rtl`` of both ECO macros, ``make eq-final``, the cells-added goal
+   * - E5
+     - A new SE pin on a ``scan_en`` net that already has 10 loads makes 11, and nothing sees it,
+       because ``scan_en`` is constant in both timing modes.
+     - minor
+     - New SE pins take the nearest ``scan_en`` net with room. The own fanout check counts every net
+       of the ``scan_en`` tree.
+     - ``make fanout-check`` on every final layout, seen failing on a net given 11 loads
+   * - F9
+     - The fanout limit of 10 was not judged on the ``scan_en`` tree, which sign-off does not time.
+     - minor
+     - An own check counts the loads of every net that sign-off does not time (the ``scan_en`` tree
+       and the tie nets) on each final DEF and fails on any net over 10 or on an unreadable layout.
+     - ``make fanout-check`` and ``make pair-fanout-check`` in ``make signoff`` on every level
+   * - F10
+     - The control mutant ``classify`` inverted in ``dof_input`` survived at 833 ps, and why the period
+       changed the outcome was not traced.
+     - minor
+     - The cause was traced, and a directed run was added to the released bench that catches the
+       mutant at both periods. The bench and mutants of the four released levels ran again.
+     - ``test=classify`` (*Classify mutant*)
+   * - F11
+     - Sign-off's equivalence of each final netlist rested on random simulation for one compare point
+       (``u_vfilt.sum_a[31]``), noted only in a run record.
+     - minor
+     - The team's equivalence check runs on every macro level's final netlist against its RTL (the
+       patched RTL for the ECO levels) in ``make signoff``, and the README states both results.
+     - ``make eq-final`` on all four macro levels (*Release 1.2*)

@@ -1,0 +1,77 @@
+include = "signoff/milkweed_dof_1200mhz_eco1.limits.toml"
+design = "designs/milkweed_dof_1200mhz_eco1.json"
+
+[vars]
+layout_def = "build/milkweed_dof_1200mhz_eco1/final.def"
+layout_gds = "build/milkweed_dof_1200mhz_eco1/final.gds"
+
+[files]
+synth = "build/milkweed_dof_1200mhz_eco1/synth.v"
+def = "$layout_def"
+gds = "$layout_gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/milkweed_dof.sdc"]
+vars = { MODE = "func", CLOCK_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/milkweed_dof.sdc"]
+vars = { MODE = "shift", CLOCK_PERIOD = "833" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.req", "u_cfg_cdc.ack", "u_cfg_cdc.need", "u_cfg_cdc.error_level"]
+reason = "handshake request and acknowledge, the request for a set after a compute reset, and the stretched protocol-error level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.xfer_*"]
+reason = "the transfer register is loaded before the request rises and held while it is high; the compute side copies it only under the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin feeds only its own domain's two-stage reset synchronizer"
+
+# hand-off views, committed and rebuilt
+[[rebuilt]]
+committed = "views/1200mhz_eco1/milkweed_dof.lef"
+built = "build/milkweed_dof_1200mhz_eco1/views/milkweed_dof.lef"
+
+[[rebuilt]]
+committed = "views/1200mhz_eco1/milkweed_dof_*.lib"
+built = "build/milkweed_dof_1200mhz_eco1/views/milkweed_dof_*.lib"
+
+[[rebuilt]]
+committed = "views/1200mhz_eco1/milkweed_dof_pins.csv"
+built = "build/milkweed_dof_1200mhz_eco1/views/milkweed_dof_pins.csv"
+
+# the ECO against the released routed database of milkweed_dof_1200mhz
+# Fill stays in place except where the ECO's cells stand. The frozen check does not count fill
+# cells, so they need no exception; the ECO stage lists the ones it removed.
+[frozen]
+start = "build/milkweed_dof_1200mhz/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+# the ECO's own bounds, derived from the patch in the specification (ECO 1, targets)
+[[goal]]
+figure = "cells_added"
+max = 110
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
