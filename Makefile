@@ -178,8 +178,9 @@ eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl
 	  done; \
 	done
 
-# the layout with the ECO's cells marked
-all: $(BUILD)/eco_cells.png
+# the layout with the ECO's cells marked, and the patched RTL's synthesis, which sign-off's
+# equivalence and gate simulation take as their reference
+all: $(BUILD)/eco_cells.png $(BUILD)/synth.v
 
 $(BUILD)/eco_cells.png: $(BUILD)/final.odb flow/eco1_picture.tcl
 	ECO_CELLS=$(REPORTS)/eco1_cells.txt PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ \
@@ -642,9 +643,11 @@ early-eco: $(ECO_SRC)/.applied
 	done; \
 	exit $$status
 
-ci:
-	scripts/ci.sh signoff-ci check-generated proofs ci-flow check-floorplan sdc-check eq early early-pair \
-	  signoff-ci-grades early-grades eco-src signoff-ci-eco early-eco
+# Steps joined by '|' run side by side. Make builds the patched sources once, ahead of the steps
+# that read them.
+ci: $(ECO_SRC)/.applied
+	scripts/ci.sh 'signoff-ci|early-eco' check-generated proofs ci-flow check-floorplan sdc-check eq early \
+	  early-pair 'signoff-ci-grades|signoff-ci-eco' early-grades
 
 clean:
 	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq
@@ -678,3 +681,23 @@ ECO_DESIGN := designs/$(BASE_LEVEL)_eco1.json
 .PHONY: eco-mutants
 eco-mutants: $(ECO_SRC)/.applied $(ECO_DESIGN) $(ECO_MUTANTS) scripts/eco_mutants.sh
 	scripts/eco_mutants.sh $(ECO_DESIGN) $(ECO_MUTANTS)
+
+# proof of the ECO 1 survivor in copy_above_only, on the patched sources
+# The strict task must fail and the reach task must find its trace, as either would otherwise hide
+# a proof that holds for no run.
+ECO_PROOF_TASKS := prove strict reach
+
+.PHONY: eco-proofs
+eco-proofs: $(ECO_SRC)/.applied tests/mutants/eco_copy_window.sby tests/mutants/eco_copy_window.sv tests/mutants/eco_copy.patch
+	@mkdir -p $(FORMAL)
+	pids=""; \
+	for task in $(ECO_PROOF_TASKS); do \
+	  sby -f -d $(FORMAL)/eco_$$task tests/mutants/eco_copy_window.sby $$task > $(FORMAL)/eco_$$task.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done; \
+	for task in $(ECO_PROOF_TASKS); do echo "$$task: $$(cat $(FORMAL)/eco_$$task/status 2>/dev/null)"; done; \
+	grep -qx 'PASS .*' $(FORMAL)/eco_prove/status && \
+	grep -qx 'FAIL .*' $(FORMAL)/eco_strict/status && \
+	grep -q 'failed assertion' $(FORMAL)/eco_strict.log && \
+	grep -qx 'FAIL .*' $(FORMAL)/eco_reach/status && \
+	test -s $(FORMAL)/eco_reach/engine_0/trace.vcd

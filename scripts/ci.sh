@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# runs each CI step, keeps going after a failure, and ends with one summary line
+# runs each CI step, keeps going after a failure, and ends with one summary line; steps joined by a
+# '|' in one argument run side by side
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,24 +9,34 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name="$1"
-  shift
+report() {
+  local name="$1" status="$2" seconds="$3"
   local log="build/ci/${name}.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS  ${name}  ($((SECONDS - start)) s)"
+    echo "PASS  ${name}  (${seconds} s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
+    echo "FAIL  ${name}  (${seconds} s), last lines of ${log}:"
     tail -n 25 "$log" | sed 's/^/      /'
   fi
 }
 
-for target in "$@"; do
-  step "$target" make --no-print-directory "$target"
+for group in "$@"; do
+  IFS='|' read -r -a targets <<< "$group"
+  pids=()
+  starts=()
+  for target in "${targets[@]}"; do
+    starts+=("$SECONDS")
+    make --no-print-directory "$target" >"build/ci/${target}.log" 2>&1 &
+    pids+=("$!")
+  done
+  for index in "${!targets[@]}"; do
+    status=0
+    wait "${pids[$index]}" || status=$?
+    report "${targets[$index]}" "$status" "$((SECONDS - starts[index]))"
+  done
 done
 
 if [ "$failed" -gt 0 ]; then
