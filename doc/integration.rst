@@ -40,6 +40,38 @@ so its layout, clock tree, timing models, netlists, parasitics and constraints a
 abstract is the one of release 1.0, and its pin-order file differs from release 1.0's only in its new
 title line, so a row floorplanned for release 1.0 takes it unchanged.
 
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 adds the setting ``above_only`` (CONTROL bit 1) and the read-only REVISION register
+(0x06, reads 0x01) to both grades, as a functional ECO on their released routed databases. With
+``above_only`` set, only pixels whose depth is at or above the focus are blurred. The levels of
+releases 1.0 and 1.1 stay available and unchanged.
+
+=====================================  ============================  ====================================
+Item                                   1.0 GHz                       1.2 GHz
+=====================================  ============================  ====================================
+Sign-off level                         ``milkweed_dof_eco1``         ``milkweed_dof_1200mhz_eco1``
+Sign-off level of the pair             ``milkweed_dof_eco1_pair``    ``milkweed_dof_1200mhz_eco1_pair``
+Build command                          ``make ECO=eco1``             ``make GRADE=1200mhz ECO=eco1``
+Hand-off set                           ``build/handoff_eco1/``       ``build/handoff_1200mhz_eco1/``
+Committed views                        ``views/eco1/``               ``views/1200mhz_eco1/``
+=====================================  ============================  ====================================
+
+For software, an ECO macro behaves as the released one while CONTROL bit 1 is 0, which is its reset
+value. A driver reads REVISION first: 0x01 means that CONTROL bit 1 is there, and 0 means a released
+macro, on which the bit reads 0 and does nothing. Bit 1 is committed and transferred with the other
+settings, so it takes effect at the next frame start after its commit, or at once in the answer after
+a compute reset.
+
+For the integrator, the ECO keeps the outline, the pins, the pin order, the routing and supply
+layers, the power grid and the SRAM placement. Its LEF abstract and pin-order file equal release 1.0's
+line for line after the title. No start cell of the released layout moved, changed size or was
+removed, so the ECO macro drops into the same row. Take the Liberty models, netlists, parasitics, GDS
+and RTL from the ECO's own hand-off set, because the timing arcs, the routed netlist and the RTL
+changed. The title lines and library names carry the level's name (``milkweed_dof_eco1_ss``, for
+example), and the cell is still ``milkweed_dof``. A row takes copies of one level only.
+
 Placement and orientation
 -------------------------
 
