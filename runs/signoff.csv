@@ -29,6 +29,21 @@ milkweed_dof_1200mhz,setup_slack_ns,0.077519
 milkweed_dof_1200mhz,synth_cells,51567
 milkweed_dof_1200mhz,timed_endpoints,40513
 milkweed_dof_1200mhz,wire_length_um,708560
+milkweed_dof_1200mhz_eco1,bench_cycles,23697
+milkweed_dof_1200mhz_eco1,bench_cycles_per_pixel,3
+milkweed_dof_1200mhz_eco1,cell_area_um2,9476.77
+milkweed_dof_1200mhz_eco1,core_area_um2,65515.5
+milkweed_dof_1200mhz_eco1,die_area_um2,67184.6
+milkweed_dof_1200mhz_eco1,excepted_endpoints,117
+milkweed_dof_1200mhz_eco1,exceptions,10
+milkweed_dof_1200mhz_eco1,hold_slack_ns,0.01042
+milkweed_dof_1200mhz_eco1,max_delays_ns,6.79055
+milkweed_dof_1200mhz_eco1,period_ns,0.833
+milkweed_dof_1200mhz_eco1,power_mw,99.5822
+milkweed_dof_1200mhz_eco1,setup_slack_ns,0.07752
+milkweed_dof_1200mhz_eco1,synth_cells,51475
+milkweed_dof_1200mhz_eco1,timed_endpoints,40537
+milkweed_dof_1200mhz_eco1,wire_length_um,709330
 milkweed_dof_1200mhz_pair,bench_cycles,7379
 milkweed_dof_1200mhz_pair,cell_area_um2,24.3194
 milkweed_dof_1200mhz_pair,core_area_um2,3359.23
@@ -43,6 +58,21 @@ milkweed_dof_1200mhz_pair,setup_slack_ns,-0.133633
 milkweed_dof_1200mhz_pair,synth_cells,0
 milkweed_dof_1200mhz_pair,timed_endpoints,2068
 milkweed_dof_1200mhz_pair,wire_length_um,4824.07
+milkweed_dof_eco1,bench_cycles,23590
+milkweed_dof_eco1,bench_cycles_per_pixel,3
+milkweed_dof_eco1,cell_area_um2,9270.07
+milkweed_dof_eco1,core_area_um2,65515.5
+milkweed_dof_eco1,die_area_um2,67184.6
+milkweed_dof_eco1,excepted_endpoints,117
+milkweed_dof_eco1,exceptions,10
+milkweed_dof_eco1,hold_slack_ns,0.011603
+milkweed_dof_eco1,max_delays_ns,7.35
+milkweed_dof_eco1,period_ns,1
+milkweed_dof_eco1,power_mw,87.0024
+milkweed_dof_eco1,setup_slack_ns,0.138437
+milkweed_dof_eco1,synth_cells,51182
+milkweed_dof_eco1,timed_endpoints,40537
+milkweed_dof_eco1,wire_length_um,705275
 milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
