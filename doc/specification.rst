@@ -870,6 +870,17 @@ task that covers the case in question.
        1.0 GHz only, because the random waits are drawn per ``clk`` cycle while the stripes start
        after ring transfers. ``test=classify`` holds the output so that every producing pixel waits,
        and fails if no line end or stripe start waited (record *Classify mutant*).
+   * - ``copy`` inverted as the load condition of ``copy_above_only`` in ``dof_cfg_cdc``
+     - ECO 1 macros
+     - Proved (``make eco-proofs``, task ``prove``). With the mutation the copy register takes
+       ``xfer_above_only`` in every cycle but the copy cycle, so at ``cfg_new`` it holds the value of
+       the cycle before the copy. ``xfer_above_only`` loads only at a launch, at least one
+       ``ring_clk`` period before ``req`` rises and two synchronizer stages before the copy, so both
+       registers agree at every ``cfg_new``. The proof runs from any power-up state once the compute
+       reset has been asserted, under the clock and reset conditions of the ``answered`` proof. With
+       ``ring_clk`` as fast as ``clk`` the mutant differs (task ``strict``), and task ``reach`` finds a
+       ``cfg_new`` that sets ``above_only``. That ``cfg_above_only`` is the only reader of
+       ``copy_above_only`` follows from the RTL by inspection.
 
 The proofs run from the project root as ``sby -f -d build/formal/NAME
 tests/mutants/mutant_observers.sby NAME``, with NAME the task, and the mutations are kept as patches
@@ -896,5 +907,21 @@ Two further weaknesses are known:
 Own checks outside the sign-off command cover the scan shift through every chain (``make
 scan-shift``), a four-state reset simulation of the RTL and netlist (``make xprop``), the SLVT share
 (``make slvt``), clock insertion and skew at each corner (``make clock-tree``), the floorplan and
-scan targets (``make check-floorplan``) and the pair's boundary timing, models against flat
-(``make pair-timing``). Each was seen to fail on a deliberately broken input.
+scan targets (``make check-floorplan``), the pair's boundary timing, models against flat
+(``make pair-timing``), the fanout of every net that sign-off does not time, which is the
+``scan_en`` tree and the tie nets (``make fanout-check`` and ``make pair-fanout-check``, limit 10),
+and a proof of each macro level's final netlist against its RTL by the team's equivalence check
+(``make eq-final``). Sign-off's own equivalence of a final netlist leaves one compare point
+(``u_vfilt.sum_a[31]``) to random simulation, which this proof covers. Each check was seen to fail
+on a deliberately broken input.
+
+The ECO levels run the bench of the patched copy, whose twelve runs add the ``above_only`` cases to
+the released ones: CONTROL bit 1 written and read back, REVISION, the edge stripes at depth = focus -
+1, focus and focus + 1 with ``above_only`` and bypass in each combination, commits of ``above_only``
+around frame starts with a sweep over every cycle, the answer after a compute reset, and each reset
+in each cycle of a transfer with the bit set. ``make eco-mutants`` applies 17 mutants of the new bits
+and of the zero-force term (``eco/eco1/mutants``) and fails unless the ECO bench kills each one. Known
+gaps of the ECO bench: no run writes CONTROL between a commit and its launch, the reset value of the
+committed and transfer copies of ``above_only`` cannot be seen (the reset set has strength 0), and
+``>`` in place of ``>=`` in the depth comparison gives the same bins, so no test can tell them apart.
+The pair benches of the ECO levels are the released ones and never set ``above_only``.
