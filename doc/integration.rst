@@ -72,6 +72,13 @@ and RTL from the ECO's own hand-off set, because the timing arcs, the routed net
 changed. The title lines and library names carry the level's name (``milkweed_dof_eco1_ss``, for
 example), and the cell is still ``milkweed_dof``. A row takes copies of one level only.
 
+The ECO left the timing at the ports as it was. In the run *ECO 1* the setup and hold slack of both
+ECO macros at SS and FF in both modes equal the released ones within 0.3 ps, the clock insertion
+within 0.2 ps, and power within 0.1 mW. The 1.0 GHz ECO macro's ``clk`` skew is 39.4 ps at SS
+(28.3 ps released), because one new leaf of the tree arrives early. The ECO pairs time flat as the
+released pairs do (+122.9 ps setup at SS and +9.6 ps hold at FF at 1.0 GHz, +69.2 ps and +9.9 ps at
+1.2 GHz), and their models agree with flat timing within 0.70 ps and 1.04 ps.
+
 Placement and orientation
 -------------------------
 

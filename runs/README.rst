@@ -197,3 +197,30 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - n/a
+   * - `Classify mutant <classify_mutant.rst>`_, function checks of the four released levels
+     - 8c2131e
+     - bench, coverage, mutants pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ECO 1 <eco1.rst>`_, 1.0 GHz ECO macro, with --record
+     - 7b807f9 (patch)
+     - SIGNOFF PASS
+     - +138.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,270.1
+   * - `ECO 1 <eco1.rst>`_, 1.2 GHz ECO macro, with --record
+     - 7b807f9 (patch)
+     - SIGNOFF FAIL (gatesim, size, equiv without the patched synthesis), then those three PASS
+     - +77.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 9,476.8
