@@ -139,6 +139,14 @@ Grade        Path                                                       Check   
 The new scan hops (review finding E2) hold at +15.6 and +11.0 ps at FF. At 1.0 GHz the repair put a
 hold buffer on three of them on the global routes, at 1.2 GHz none was needed.
 
+The stage's judgement was seen to fail once. A copy of the stage without the hold repair and without
+the repair rounds on extracted wires, run outside the repository on the 1.0 GHz base, stopped with::
+
+   eco1: func_fast     240.79    240.60      2.52     11.93
+   Error: eco1_without_hold_repair.tcl, 677 eco1: func_fast hold 2.52 ps; shift_fast hold 2.52 ps
+
+so the bare scan hops miss the route stage's 10 ps margin by 7.5 ps at FF, as the review expected.
+
 Checks
 ------
 
