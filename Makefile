@@ -155,6 +155,9 @@ $(BASE_BUILD)/final.odb: FORCE
 
 $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/.applied ;
 
+# The keys hash the patched sources, so these must exist before the keys are written.
+$(STAMPS)/synth.key $(PAIR_BUILD)/.stamps/synth.key: $(ECO_SRC)/.applied
+
 eco1: $(BUILD)/eco1.odb
 
 $(STAMPS)/eco1.key: $(BASE_BUILD)/final.odb FORCE
