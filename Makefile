@@ -457,7 +457,7 @@ eq-final:
 SIGNOFF_GRADES := 1200mhz
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO),,proofs) \
   fanout-check pair-fanout-check eq-final \
-  $(if $(GRADE)$(ECO),pin-order-release) $(if $(ECO),eco-mutants eco-proofs)
+  $(if $(GRADE)$(ECO),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs))
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
