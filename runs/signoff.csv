@@ -44,6 +44,20 @@ milkweed_dof_1200mhz_eco1,setup_slack_ns,0.07752
 milkweed_dof_1200mhz_eco1,synth_cells,51475
 milkweed_dof_1200mhz_eco1,timed_endpoints,40537
 milkweed_dof_1200mhz_eco1,wire_length_um,709330
+milkweed_dof_1200mhz_eco1_pair,bench_cycles,7379
+milkweed_dof_1200mhz_eco1_pair,cell_area_um2,24.3194
+milkweed_dof_1200mhz_eco1_pair,core_area_um2,3359.23
+milkweed_dof_1200mhz_eco1_pair,die_area_um2,138848
+milkweed_dof_1200mhz_eco1_pair,excepted_endpoints,50
+milkweed_dof_1200mhz_eco1_pair,exceptions,6
+milkweed_dof_1200mhz_eco1_pair,hold_slack_ns,-0.216775
+milkweed_dof_1200mhz_eco1_pair,max_delays_ns,5.95755
+milkweed_dof_1200mhz_eco1_pair,period_ns,0.833
+milkweed_dof_1200mhz_eco1_pair,power_mw,199.217
+milkweed_dof_1200mhz_eco1_pair,setup_slack_ns,-0.133644
+milkweed_dof_1200mhz_eco1_pair,synth_cells,0
+milkweed_dof_1200mhz_eco1_pair,timed_endpoints,2068
+milkweed_dof_1200mhz_eco1_pair,wire_length_um,4824.07
 milkweed_dof_1200mhz_pair,bench_cycles,7379
 milkweed_dof_1200mhz_pair,cell_area_um2,24.3194
 milkweed_dof_1200mhz_pair,core_area_um2,3359.23
@@ -73,6 +87,20 @@ milkweed_dof_eco1,setup_slack_ns,0.138437
 milkweed_dof_eco1,synth_cells,51182
 milkweed_dof_eco1,timed_endpoints,40537
 milkweed_dof_eco1,wire_length_um,705275
+milkweed_dof_eco1_pair,bench_cycles,7060
+milkweed_dof_eco1_pair,cell_area_um2,24.3194
+milkweed_dof_eco1_pair,core_area_um2,3359.23
+milkweed_dof_eco1_pair,die_area_um2,138848
+milkweed_dof_eco1_pair,excepted_endpoints,50
+milkweed_dof_eco1_pair,exceptions,6
+milkweed_dof_eco1_pair,hold_slack_ns,-0.222665
+milkweed_dof_eco1_pair,max_delays_ns,6.35
+milkweed_dof_eco1_pair,period_ns,1
+milkweed_dof_eco1_pair,power_mw,174.049
+milkweed_dof_eco1_pair,setup_slack_ns,-0.078641
+milkweed_dof_eco1_pair,synth_cells,0
+milkweed_dof_eco1_pair,timed_endpoints,2068
+milkweed_dof_eco1_pair,wire_length_um,4826.56
 milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
