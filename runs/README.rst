@@ -224,3 +224,21 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - 9,476.8
+   * - `Release 1.2 <release_1_2.rst>`_, released macros at 92ee4eb, ECO macros at 03d4bea, release runs
+     - 8c2131e / 7b807f9 (patch)
+     - SIGNOFF PASS (release bars), all four
+     - +138.4 / +77.5 / +138.4 / +77.5
+     - 0
+     - +11.6 / +10.4 / +11.6 / +10.4
+     - 0
+     - 0
+     - 9,263.2 / 9,470.2 / 9,270.1 / 9,476.8
+   * - `Release 1.2 <release_1_2.rst>`_, four pairs, with --record
+     - 8c2131e / 7b807f9 (patch)
+     - SIGNOFF OPEN (three tool items each)
+     - flat +122.9 / +69.2 / +122.9 / +69.2
+     - 0 (flat)
+     - flat +9.6 / +9.9 / +9.6 / +9.9
+     - 0
+     - 0
+     - n/a
