@@ -90,7 +90,8 @@ pair's flat timing (setup +69.2 ps at SS, hold +9.9 ps at FF, models within 1.04
 2,422 untimed nets (largest 10), the team's equivalence check, and the ECO's 17 own mutants at
 833 ps (all killed). The ECO part took 1 hour 48 minutes and ended with no failed step.
 
-Not run in this release: DRC with further seeds on the ECO layouts (the default draw of 136 windows
-passed), and CI at the commits after ``92ee4eb``, where it passed 13 of 13 steps in 20 min 55 s with
-an empty HOME.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 13 of 13 steps at ``92ee4eb`` in
+20 min 55 s and at ``478f580`` in 21 min 8 s. Not run in this release: DRC with further seeds on the
+ECO layouts (the default draw of 136 windows passed), and one uninterrupted ``make signoff`` of all
+eight levels after the fix of the ECO synthesis keys.
 
