@@ -471,7 +471,25 @@ signoff:
 	  $(MAKE) --no-print-directory GRADE=$$grade ECO=eco1 signoff-level \
 	    || echo "$(DESIGN)$${grade:+_$$grade}_eco1 build" >> $(SIGNOFF_FAILED); \
 	done
+	$(MAKE) --no-print-directory released-layout || echo "released layout" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# The released levels' layout and view files must stay byte for byte as released. Their sums stand in
+# runs/released_layout.sha256, written by make released-sums from a build of the released commit.
+RELEASED_LEVELS := $(DESIGN) $(DESIGN)_1200mhz $(DESIGN)_eco1 $(DESIGN)_1200mhz_eco1
+RELEASED_SUMS := runs/released_layout.sha256
+released_handoff = build/handoff$(patsubst $(DESIGN)%,%,$(1))
+RELEASED_FILES := $(foreach level,$(RELEASED_LEVELS),\
+  $(addprefix build/$(level)/,final.gds final.def final.v synth.v) \
+  $(addprefix $(call released_handoff,$(level))/,$(DESIGN).gds $(VIEW_FILES) $(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef) \
+  $(addprefix build/$(level)_pair/,final.gds final.def final.v final.spef synth.v))
+
+.PHONY: released-sums released-layout
+released-sums:
+	@python3 scripts/layout_sums.py write $(RELEASED_SUMS) $(RELEASED_FILES)
+
+released-layout:
+	@python3 scripts/layout_sums.py check $(RELEASED_SUMS) $(RELEASED_FILES)
 
 # one grade: its macro and pair, then its own checks
 .PHONY: signoff-level

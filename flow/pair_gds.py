@@ -30,5 +30,7 @@ for index in top[0].each_child_cell():
     if cell.is_ghost_cell() or cell.bbox().empty():
         raise SystemExit(f"cell {cell.name} has no layout")
 
-layout.write(os.environ["GDS"])
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], save)
 print(f"gds: {top[0].name} with {top[0].child_instances()} instances written to {os.environ['GDS']}")

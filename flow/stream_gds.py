@@ -18,7 +18,11 @@ options.lefdef_config = config
 
 layout = pya.Layout()
 layout.read(def_file, options)
-layout.write(gds_file)
+
+# no dates in the stream, so that a rebuild gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 
 top = layout.top_cell()
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.child_instances() == 0)
