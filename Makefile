@@ -23,11 +23,19 @@ ifneq ($(GRADE),)
 include flow/grades/$(GRADE).mk
 endif
 
+# DERIVATIVE=lp builds the low-power derivative of the 1.0 GHz macro: the patches in derivatives/lp
+# applied to a copy of the frozen RTL, with flow settings of its own in flow/derivatives/lp.mk
+DERIVATIVE ?=
+DERIVATIVE_SETTINGS :=
+ifneq ($(DERIVATIVE),)
+include flow/derivatives/$(DERIVATIVE).mk
+endif
+
 # ECO=eco1 builds a grade's ECO level: the patched RTL, and a layout edited from the grade's
 # released routed database
 ECO ?=
 BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
-LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
+LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE))
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/.stamps
 REPORTS := $(BUILD)/reports
@@ -35,7 +43,9 @@ SDC := constraints/$(DESIGN).sdc
 ECO_DIR := eco/eco1
 ECO_SRC := build/eco1/src
 RTL_NAMES := $(sort $(notdir $(wildcard rtl/*.v)))
-RTL_DIR := $(if $(ECO),$(ECO_SRC)/rtl,rtl)
+DERIVATIVE_DIR := derivatives/$(DERIVATIVE)
+DERIVATIVE_SRC := build/$(DERIVATIVE)/src
+RTL_DIR := $(if $(ECO),$(ECO_SRC)/rtl,$(if $(DERIVATIVE),$(DERIVATIVE_SRC)/rtl,rtl))
 RTL := $(addprefix $(RTL_DIR)/,$(RTL_NAMES))
 
 # kit
@@ -80,7 +90,7 @@ CORE_SIDE_UM := 255.96
 export CORE_SIDE_UM
 
 SETTINGS := RMAX=$(RMAX) THREADS=$(THREADS) DONT_USE=$(DONT_USE) LIB_FILES=$(LIB_FILES) \
-  CORE_SIDE_UM=$(CORE_SIDE_UM)$(if $(GRADE), $(GRADE_SETTINGS))
+  CORE_SIDE_UM=$(CORE_SIDE_UM)$(if $(GRADE), $(GRADE_SETTINGS))$(if $(DERIVATIVE), $(DERIVATIVE_SETTINGS))
 
 .PHONY: all synth floorplan macros pins power scan_swap global_place scan_stitch detail_place repair
 .PHONY: place ci-flow eq trial-rmax sdc-check check-floorplan picture early signoff-ci ci clean FORCE
@@ -119,17 +129,27 @@ $(PAIR_BUILD)/synth.v: $(PAIR_BUILD)/.stamps/synth.key
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(PAIR_BUILD)/synth.log 2>&1
 
 # layout stages, each on the checkpoint of the one before
+# A derivative may replace a stage's script with one of its own in flow/derivatives/NAME.
+stage_script = $(if $(DERIVATIVE),$(or $(wildcard flow/derivatives/$(DERIVATIVE)/$(1).tcl),flow/$(1).tcl),flow/$(1).tcl)
+
 define stage
 $(1): $(BUILD)/$(1).odb
 
 $(STAMPS)/$(1).key: $(BUILD)/$(2) FORCE
-	$$(call key,$(BUILD)/$(2) flow/$(1).tcl $(3) $(wildcard flow/common/*.tcl) $(SDC) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
+	$$(call key,$(BUILD)/$(2) $(call stage_script,$(1)) $(3) $(wildcard flow/common/*.tcl) $(SDC) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).key
 	@mkdir -p $(REPORTS)
 	STAGE=$(1) INPUT=$(BUILD)/$(2) OUTPUT=$$@ NETLIST=$(BUILD)/synth.v \
-	  $(PNR) -log $(REPORTS)/$(1).log flow/$(1).tcl
+	  $(PNR) -log $(REPORTS)/$(1).log $(call stage_script,$(1))
 endef
+
+ifneq ($(DERIVATIVE),)
+$(DERIVATIVE_SRC)/rtl/%.v: $(DERIVATIVE_SRC)/.applied ;
+
+# The keys hash the patched sources, so these must exist before the keys are written.
+$(STAMPS)/synth.key $(PAIR_BUILD)/.stamps/synth.key: $(DERIVATIVE_SRC)/.applied
+endif
 
 ifeq ($(ECO),)
 $(eval $(call stage,floorplan,synth.v))
@@ -143,7 +163,12 @@ $(eval $(call stage,detail_place,scan_stitch.odb))
 $(eval $(call stage,repair,detail_place.odb))
 $(eval $(call stage,cts,repair.odb))
 $(eval $(call stage,route,cts.odb))
+ifneq ($(DERIVATIVE),)
+$(eval $(call stage,recover,route.odb))
+$(eval $(call stage,eco,recover.odb))
+else
 $(eval $(call stage,eco,route.odb))
+endif
 $(eval $(call stage,fill,eco.odb))
 $(eval $(call stage,final,fill.odb,flow/stream_gds.py))
 else
@@ -222,7 +247,7 @@ $(BUILD)/layout.png: $(BUILD)/final.odb flow/picture.tcl
 # hand-off views: abstract, pin order, netlist, parasitics and constraints, then one Liberty
 # model a corner, each in a session of its own
 BLOCK_VIEWS := $(BUILD)/views
-COMMITTED_VIEWS := views$(if $(GRADE)$(ECO),/)$(subst $(eval) ,_,$(strip $(GRADE) $(ECO)))
+COMMITTED_VIEWS := views$(if $(GRADE)$(ECO)$(DERIVATIVE),/)$(subst $(eval) ,_,$(strip $(GRADE) $(ECO) $(DERIVATIVE)))
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv
 
@@ -245,7 +270,7 @@ views-commit: views
 $(BLOCK_VIEWS)/$(DESIGN).v $(BLOCK_VIEWS)/$(DESIGN).spef: $(BLOCK_VIEWS)/$(DESIGN).lef
 
 # hand-off set: what the integrator receives, in one folder with a manifest of sha256 sums
-HANDOFF := build/handoff$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+HANDOFF := build/handoff$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE))
 HANDOFF_MODES := func shift
 HANDOFF_RTL := $(addprefix rtl/,$(filter-out $(DESIGN)_pair.v,$(RTL_NAMES)))
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst
@@ -448,6 +473,17 @@ eq-final: EQ_NETLIST = $(BUILD)/final.v
 eq-final:
 	$(EQ) $(EQ_NETLIST) $(EQ_FINAL) $(EQ_STAGES) $(EQ_RTL)
 
+# The full-rate window of the workload, from the first pixel of line RMAX to the last of the first
+# stripe, found by a probe bound into the macro, must be the window of the power runs in signoff/window.
+WINDOW_LOG := build/window/workload_$(LEVEL).log
+WINDOW_CONFIGS := $(wildcard signoff/window/*.toml)
+
+.PHONY: power-window
+power-window: $(RTL) tests/power/workload_window.sv scripts/check_window.py
+	THREADS=$(THREADS) tools/simulate.sh $(WINDOW_LOG) milkweed_dof_tb $(SIM_MODELS) $(RTL) tb/milkweed_dof_tb.sv \
+	  tests/power/workload_window.sv +test=workload > /dev/null
+	python3 scripts/check_window.py $(WINDOW_LOG) $(WINDOW_CONFIGS)
+
 # Every level of every grade is rebuilt and signed off, each macro at the release bars and each pair,
 # whose open items are the sign-off command's, without them. SIGNOFF_FLAGS=--record writes the pairs'
 # figures into runs/signoff.csv; a release run cannot record, so the macros' are written by runs of
@@ -457,7 +493,7 @@ eq-final:
 SIGNOFF_GRADES := 1200mhz
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO),,proofs) \
   fanout-check pair-fanout-check eq-final \
-  $(if $(GRADE)$(ECO),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs))
+  $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs))
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
@@ -722,3 +758,18 @@ eco-proofs: $(ECO_SRC)/.applied tests/mutants/eco_copy_window.sby tests/mutants/
 	grep -q 'failed assertion' $(FORMAL)/eco_strict.log && \
 	grep -qx 'FAIL .*' $(FORMAL)/eco_reach/status && \
 	test -s $(FORMAL)/eco_reach/engine_0/trace.vcd
+
+# the derivative's RTL: the patches of its series file, in order, on a copy of the frozen RTL
+DERIVATIVE_PATCHES := $(if $(DERIVATIVE),$(addprefix $(DERIVATIVE_DIR)/,$(shell cat $(DERIVATIVE_DIR)/series)))
+
+.PHONY: derivative-src
+derivative-src: $(DERIVATIVE_SRC)/.applied
+
+$(DERIVATIVE_SRC)/.applied: $(addprefix rtl/,$(RTL_NAMES)) $(DERIVATIVE_DIR)/series $(DERIVATIVE_PATCHES)
+	rm -rf $(DERIVATIVE_SRC)
+	mkdir -p $(DERIVATIVE_SRC)
+	cp -r rtl $(DERIVATIVE_SRC)/
+	for patch in $(DERIVATIVE_PATCHES); do \
+	  patch -p1 -d $(DERIVATIVE_SRC) --batch --forward --no-backup-if-mismatch < $$patch; \
+	done
+	touch $@

@@ -1,0 +1,92 @@
+{
+  "top": "milkweed_dof_pair",
+  "files": [
+    "build/lp/src/rtl/dof_sync.v",
+    "build/lp/src/rtl/dof_reset_sync.v",
+    "build/lp/src/rtl/dof_clock_gate.v",
+    "build/lp/src/rtl/dof_sram.v",
+    "build/lp/src/rtl/dof_coeff_h.v",
+    "build/lp/src/rtl/dof_coeff_v.v",
+    "build/lp/src/rtl/dof_input.v",
+    "build/lp/src/rtl/dof_hfilt.v",
+    "build/lp/src/rtl/dof_linebuf.v",
+    "build/lp/src/rtl/dof_vfilt.v",
+    "build/lp/src/rtl/dof_output.v",
+    "build/lp/src/rtl/dof_passthru.v",
+    "build/lp/src/rtl/dof_ring.v",
+    "build/lp/src/rtl/dof_cfg_cdc.v",
+    "build/lp/src/rtl/milkweed_dof.v",
+    "build/lp/src/rtl/milkweed_dof_pair.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "p0_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "p1_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "milkweed_dof_pair_tb",
+    "files": [
+      "tb/models/fakeram7_256x256.v",
+      "tb/models/ICGx1_ASAP7_75t_L.v",
+      "tb/milkweed_dof_pair_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=pair",
+      "+test=west_reset",
+      "+test=east_reset",
+      "+test=filters_west",
+      "+test=filters_east"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dof_model.py",
+  "macros": [
+    "milkweed_dof",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/milkweed_dof_pair.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
