@@ -51,13 +51,13 @@
   "bench": {
     "top": "milkweed_dof_pair_tb",
     "files": [
-      "tb/models/fakeram7_256x256.v",
-      "tb/models/ICGx1_ASAP7_75t_L.v",
-      "tb/milkweed_dof_pair_tb.sv"
+      "build/eco1/src/tb/models/fakeram7_256x256.v",
+      "build/eco1/src/tb/models/ICGx1_ASAP7_75t_L.v",
+      "build/eco1/src/tb/milkweed_dof_pair_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco1/src/tests/cases"
     ],
     "seconds": 5,
     "plusargs": [
@@ -65,11 +65,12 @@
       "+test=west_reset",
       "+test=east_reset",
       "+test=filters_west",
-      "+test=filters_east"
+      "+test=filters_east",
+      "+test=one_sided"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/dof_model.py",
+  "model": "build/eco1/src/model/dof_model.py",
   "macros": [
     "milkweed_dof",
     "fakeram7_256x256"

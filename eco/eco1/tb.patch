@@ -1,3 +1,117 @@
+diff -ruN a/tb/milkweed_dof_pair_tb.sv b/tb/milkweed_dof_pair_tb.sv
+--- a/tb/milkweed_dof_pair_tb.sv
++++ b/tb/milkweed_dof_pair_tb.sv
+@@ -27,6 +27,8 @@
+   localparam int CLAMP = 40;
+   localparam int PRE_ADD = 41;
+   localparam int LINES_1 = 42;
++  localparam int EDGE = LINES_1 + 2 * RMAX + 1;
++  localparam int EDGE_ABOVE = EDGE + 1;
+ 
+   // register map
+   localparam logic [7:0] REG_ID = 8'h00;
+@@ -35,13 +37,15 @@
+   localparam logic [7:0] REG_CONTROL = 8'h03;
+   localparam logic [7:0] REG_COMMIT = 8'h04;
+   localparam logic [7:0] REG_STATUS = 8'h05;
++  localparam logic [7:0] REG_REVISION = 8'h06;
+   localparam logic [7:0] ID_VALUE = {4'hd, 4'(RMAX)};
++  localparam logic [7:0] REVISION_VALUE = 8'h01;
+ 
+   real period_ns = 1.0;
+   real ring_period_ns = 10.0;
+   int seed = 1;
+   string test_name = "pair";
+-  string cases = "tests/cases";
++  string cases = "build/eco1/src/tests/cases";
+ 
+   logic clk = 1'b0;
+   logic ring_clk = 1'b0;
+@@ -416,7 +420,7 @@
+   task automatic stage(logic [3:0] hop, int rec);
+     ring_write(hop, REG_FOCUS, stripe_table[rec][79:72]);
+     ring_write(hop, REG_STRENGTH, stripe_table[rec][87:80]);
+-    ring_write(hop, REG_CONTROL, {7'd0, stripe_table[rec][88]});
++    ring_write(hop, REG_CONTROL, {6'd0, stripe_table[rec][89:88]});
+   endtask
+ 
+   task automatic commit_staged(logic [3:0] hop);
+@@ -547,6 +551,67 @@
+     wait_idle();
+   endtask
+ 
++  // ECO 1: above_only set in one copy and clear in the other, on the same pixels, focus and strength,
++  // so that the two copies differ by that bit alone. Both copies are staged before either commits, so
++  // each CONTROL write passes the other node on the ring, where it must not execute.
++  task automatic stage_pair(int west_rec, int east_rec, bit east_first);
++    if (east_first) begin
++      stage(4'd2, east_rec);
++      stage(4'd1, west_rec);
++    end else begin
++      stage(4'd1, west_rec);
++      stage(4'd2, east_rec);
++    end
++    ring_expect(4'd1, REG_CONTROL, {6'd0, stripe_table[west_rec][89:88]});
++    ring_expect(4'd2, REG_CONTROL, {6'd0, stripe_table[east_rec][89:88]});
++    commit_staged(4'd1);
++    commit_staged(4'd2);
++  endtask
++
++  task automatic run_one_sided();
++    int start;
++    ring_expect(4'd1, REG_REVISION, REVISION_VALUE);
++    ring_expect(4'd2, REG_REVISION, REVISION_VALUE);
++
++    // west with above_only and east without, staged from the far node, then the other way round
++    stage_pair(EDGE_ABOVE, EDGE, 1'b1);
++    fork
++      stripe(0, EDGE_ABOVE, 1'b1);
++      stripe(1, EDGE, 1'b1);
++    join
++    wait_idle();
++    stage_pair(EDGE, EDGE_ABOVE, 1'b0);
++    fork
++      stripe(0, EDGE, 1'b1);
++      stripe(1, EDGE_ABOVE, 1'b1);
++    join
++    wait_idle();
++
++    // The west copy sets above_only again and streams two stripes. The east copy clears it by a
++    // commit made after its frame start, so only the answer after its compute reset, inside its last
++    // stripe, can make the cleared set active. The reset falls after the stripe's first outputs, which
++    // keep the old set, and the west copy keeps its set through the east reset.
++    configure(4'd1, EDGE_ABOVE);
++    start = in_write[1];
++    fork
++      begin
++        stripe(0, EDGE_ABOVE, 1'b1);
++        stripe(0, EDGE_ABOVE, 1'b0);
++      end
++      stripe(1, EDGE_ABOVE, 1'b1);
++    join
++    wait (in_read[1] > start);
++    stage(4'd2, EDGE);
++    commit_staged(4'd2);
++    ring_expect(4'd1, REG_CONTROL, {6'd0, stripe_table[EDGE_ABOVE][89:88]});
++    wait (in_read[1] >= start + 300);
++    if (in_read[1] == in_write[1] || in_read[0] == in_write[0])
++      fail("traffic ended before the east reset");
++    compute_reset(1);
++    stripe(1, EDGE, 1'b0);
++    wait_idle();
++  endtask
++
+   task automatic wait_idle();
+     longint start;
+     start = cycle;
+@@ -715,6 +780,7 @@
+       end
+       "filters_west": run_filters(0, 1);
+       "filters_east": run_filters(1, 0);
++      "one_sided": run_one_sided();
+       default: fail($sformatf("unknown run %s", test_name));
+     endcase
+     ring_expect(4'd1, REG_STATUS, 8'h00);
 diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
 --- a/tb/milkweed_dof_tb.sv
 +++ b/tb/milkweed_dof_tb.sv
