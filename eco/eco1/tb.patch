@@ -168,7 +168,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
    endtask
  
    task automatic commit();
-@@ -976,6 +989,70 @@
+@@ -976,6 +989,134 @@
      stripe(PRE_ADD, 1'b0);
      wait_idle();
      expect_flag(1, 1'b0);
@@ -236,18 +236,83 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
 +             group_matches[1] - taken[1], group_matches[0] - taken[0]);
 +    if (group_matches[0] == taken[0] || group_matches[1] == taken[1])
 +      fail("the sweep around a frame start did not see both outcomes");
++  endtask
++
++  // CONTROL written between a commit and its launch is a staged write after a commit: the commit's
++  // set, copied into the committed set at the commit, arrives unchanged, CONTROL reads the value
++  // written, and that value applies only with the next commit (interface, Requests that meet, and
++  // Commit and settings). The records differ in CONTROL alone.
++  function automatic logic [7:0] control_of(int rec);
++    return {6'd0, rec_above_only(rec), rec_bypass(rec)};
++  endfunction
++
++  task automatic commit_control_window();
++    int committed [3];
++    int written [3];
++    committed = '{EDGE_ABOVE, EDGE, EDGE_BYPASS};
++    written = '{EDGE_BYPASS, EDGE_ABOVE, EDGE_ABOVE};
++
++    // The first commit launches at once, and its handshake keeps the ring side busy for at least five
++    // ring_clk cycles after the request rises, two synchronizer stages each way. The second commit,
++    // three cycles after the first, therefore waits, and CONTROL is written three cycles later, before
++    // the waiting commit is launched.
++    for (int i = 0; i < 3; i++) begin
++      stage(committed[i]);
++      ring_byte(8'h81);
++      ring_byte(REG_COMMIT);
++      ring_byte(8'h01);
++      ring_byte(8'h81);
++      ring_byte(REG_COMMIT);
++      ring_byte(8'h01);
++      ring_byte(8'h81);
++      ring_byte(REG_CONTROL);
++      ring_byte(control_of(written[i]));
++      ring_idle(1);
++      wait_commit_done();
++      ring_expect(REG_CONTROL, control_of(written[i]));
++      stripe(committed[i], 1'b1);
++      wait_idle();
++      commit();
++      wait_commit_done();
++      stripe(written[i], 1'b1);
++      wait_idle();
++    end
++
++    // A commit waiting behind a transfer that a compute reset holds: CONTROL written while it waits
++    // does not reach the answer after the release, which carries the committed set.
++    @(negedge clk);
++    rst_n = 1'b0;
++    rst_active = 1'b1;
++    compute_reset_settle(1'b0);
++    stage(EDGE_BYPASS);
++    commit();
++    stage(EDGE_ABOVE);
++    commit();
++    ring_write(REG_CONTROL, control_of(EDGE_BYPASS));
++    expect_stripe(EDGE_ABOVE, 1'b1);
++    send_stripe(EDGE_ABOVE, 1'b1);
++    @(negedge clk);
++    compute_reset_release();
++    wait_idle();
++    ring_expect(REG_CONTROL, control_of(EDGE_BYPASS));
++    commit();
++    wait_commit_done();
++    stripe(EDGE_BYPASS, 1'b1);
++    wait_idle();
++    expect_flag(1, 1'b0);
    endtask
  
    task automatic run_commit_frame();
-@@ -999,6 +1076,7 @@
+@@ -999,6 +1140,8 @@
      stripe(FRAME3_1, 1'b1);
      wait_idle();
      expect_flag(1, 1'b0);
 +    commit_frame_above_only();
++    commit_control_window();
    endtask
  
    task automatic protocol_error_seen();
-@@ -1096,6 +1174,39 @@
+@@ -1096,6 +1239,39 @@
      ring_expect(REG_STATUS, 8'h00, 8'h03);
    endtask
  
@@ -287,7 +352,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
    task automatic run_resets();
      // compute reset in mid-line of stripe 2, after which stripes 3 and 4 without sof use the committed set
      configure(RESET_1);
-@@ -1120,6 +1231,8 @@
+@@ -1120,6 +1296,8 @@
      wait_idle();
  
      // ring reset while a stripe streams and a packet is cut short, after which the engine keeps its sets
@@ -296,7 +361,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
      expect_stripe(RING_RESET, 1'b1);
      send_stripe(RING_RESET, 1'b1);
      wait_accepted(in_read + 40);
-@@ -1141,9 +1254,10 @@
+@@ -1141,9 +1319,10 @@
      ring_rearm();
      ring_expect(REG_FOCUS, 8'h00);
      ring_expect(REG_STRENGTH, 8'h00);
@@ -308,7 +373,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
      wait_idle();
      stripe(RING_AFTER, 1'b1);
      wait_idle();
-@@ -1209,6 +1323,7 @@
+@@ -1209,6 +1388,7 @@
      ring_expect(REG_FOCUS, 8'h00);
      ring_idle(10);
      expect_flag(1, 1'b0);
@@ -316,7 +381,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
    endtask
  
    task automatic sweep_commit_bytes();
-@@ -1217,6 +1332,91 @@
+@@ -1217,6 +1397,91 @@
      ring_byte(8'h01);
    endtask
  
@@ -408,7 +473,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
    task automatic run_reset_sweep();
      int current;
      int next;
-@@ -1344,6 +1544,7 @@
+@@ -1344,6 +1609,7 @@
        stripe(SWEEP_S1, 1'b1);
        wait_idle();
      end
@@ -416,7 +481,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
      ring_idle(10);
      clear_flags();
      stripe(SWEEP_S1, 1'b0);
-@@ -1357,9 +1558,10 @@
+@@ -1357,9 +1623,10 @@
      ring_expect(REG_ID, ID_VALUE);
      ring_expect(REG_FOCUS, 8'h00);
      ring_expect(REG_STRENGTH, 8'h00);
@@ -428,7 +493,7 @@ diff -ruN a/tb/milkweed_dof_tb.sv b/tb/milkweed_dof_tb.sv
  
      // staged registers read back what was written
      for (int i = 0; i < 8; i++) begin
-@@ -1369,19 +1571,25 @@
+@@ -1369,19 +1636,25 @@
        ring_expect(REG_STRENGTH, ~(8'h01 << i));
      end
      ring_write(REG_CONTROL, 8'h01);
