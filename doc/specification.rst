@@ -918,10 +918,52 @@ on a deliberately broken input.
 The ECO levels run the bench of the patched copy, whose twelve runs add the ``above_only`` cases to
 the released ones: CONTROL bit 1 written and read back, REVISION, the edge stripes at depth = focus -
 1, focus and focus + 1 with ``above_only`` and bypass in each combination, commits of ``above_only``
-around frame starts with a sweep over every cycle, the answer after a compute reset, and each reset
-in each cycle of a transfer with the bit set. ``make eco-mutants`` applies 17 mutants of the new bits
-and of the zero-force term (``eco/eco1/mutants``) and fails unless the ECO bench kills each one. Known
-gaps of the ECO bench: no run writes CONTROL between a commit and its launch, the reset value of the
-committed and transfer copies of ``above_only`` cannot be seen (the reset set has strength 0), and
-``>`` in place of ``>=`` in the depth comparison gives the same bins, so no test can tell them apart.
-The pair benches of the ECO levels are the released ones and never set ``above_only``.
+around frame starts with a sweep over every cycle, CONTROL written between a commit and its launch,
+the answer after a compute reset, and each reset in each cycle of a transfer with the bit set.
+
+CONTROL written between a commit and its launch is a staged write after a commit, which has no effect
+on that commit (*milkweed-dof interface*, Requests that meet). ``test=commit_frame`` writes it in two
+windows. In the first, a second commit follows the first by three ``ring_clk`` cycles and waits behind
+its transfer, and the CONTROL write follows three cycles later. The first transfer's handshake keeps the
+ring side busy for at least five cycles after its request rises, two synchronizer stages each way, so
+the write lands before the waiting commit is launched. This runs three times: the write clears
+``above_only`` and sets bypass, sets ``above_only``, and clears bypass and sets ``above_only``. In the
+second window the transfer is held by a compute reset, and the write lands before the answer that
+follows the release. Each time the stripe after the commit takes the committed set, CONTROL reads the
+value written, and that value applies only at the next commit. Sign-off allows a bench twelve runs, so
+the case extends ``test=commit_frame`` rather than adding a run.
+
+``make eco-mutants`` applies 18 mutants of the new bits and of the zero-force term
+(``eco/eco1/mutants``) and fails unless the ECO bench kills each one. One of them,
+``transfer_from_staged``, loads the transfer register's ``above_only`` from the staged set instead of
+the committed set. It passes every run of the ECO bench of release 1.2 and is killed only by the
+CONTROL writes of ``test=commit_frame``, by each window alone. That kill also shows that the writes land
+before the launch. Known gaps of the ECO bench: the reset value of the committed and transfer copies of
+``above_only`` cannot be seen (the reset set has strength 0), and ``>`` in place of ``>=`` in the depth
+comparison gives the same bins, so no test can tell them apart.
+
+The ECO pairs run the pair bench of the patched copy (``build/eco1/src/tb/milkweed_dof_pair_tb.sv``),
+with the patched vectors and model. It has the five released runs, whose stripes keep ``above_only``
+clear, and ``test=one_sided``. That run reads REVISION at both nodes and stages both copies before
+either commits, so that each CONTROL write passes the other node on the ring. It sets ``above_only``
+in the west copy and clears it in the east copy, and then the other way round, on the same pixels,
+focus and strength, so that the copies differ by that bit alone. Both copies' outputs are checked
+bit-exact against the patched model. It then clears ``above_only`` in the east copy by a commit made
+after its frame start and resets the east copy inside that stripe, after the stripe's first outputs.
+The answer makes the cleared set active, while the west copy streams on with ``above_only`` set.
+
+A pair mutant (``eco/eco1/pair_mutants/staged_any_hop.patch``) lets every CONTROL write that passes a
+node set that node's ``above_only``, whatever its hop count. It passes every run of the ECO bench and
+the five released pair runs, and ``test=one_sided`` kills it. Through the pair bench, every ECO mutant
+except ``holding_one_cycle_early``, ``staged_reset_lost`` and ``transfer_from_staged`` is killed, by
+``test=one_sided`` alone except the two zero-force mutants that change bins with ``above_only`` clear.
+``make eco-mutants`` does not run the pair bench. The pair bench's own mutants run as
+``scripts/eco_mutants.sh designs/milkweed_dof_eco1_pair.json eco/eco1/pair_mutants/*.patch``, after
+``make eco-src``, and may take the ECO mutants too.
+
+Sign-off's own mutant draw on ``milkweed_dof_eco1_pair`` caught 18 of 20 control mutants with the five
+released pair runs and catches 19 of 20 with ``test=one_sided``, which kills ``active_load`` inverted as
+the load condition of ``active_above_only`` in ``u_pipe1``. The other control survivor,
+``pixel_issue`` inverted as the load condition of ``distance`` in ``u_pipe1``, survives both benches
+and has no answer yet. The full draw catches 29 of 30 both times, and its survivor is ``tap_seen``,
+listed above.
