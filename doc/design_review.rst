@@ -4,10 +4,10 @@ milkweed-dof design review
 The plan was reviewed against the requirements before design work began. Each finding is a concrete
 case worked through the plan until it fails. R1 to R15 come from the review of the plan, R16 to R18
 from a second review of the same plan, R19 to R21 from the review of release 1.0, E1 to E5 from the
-review of the plan of ECO 1 (release 1.2) and F9 to F11 from the review of release 1.1. Bench runs are
-named by their ``test`` argument, flow runs by their record in runs/, and the project's own checks by
-their make target. The own checks ran on the signed-off layouts of both speed grades in the run
-*Release 1.1*.
+review of the plan of ECO 1 (release 1.2), F9 to F11 from the review of release 1.1 and F12 and F13
+from the review of release 1.2. Bench runs are named by their ``test`` argument, flow runs by their
+record in runs/, and the project's own checks by their make target. The own checks ran on the
+signed-off layouts of both speed grades in the run *Release 1.1*.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,27 @@ their make target. The own checks ran on the signed-off layouts of both speed gr
      - The team's equivalence check runs on every macro level's final netlist against its RTL (the
        patched RTL for the ECO levels) in ``make signoff``, and the README states both results.
      - ``make eq-final`` on all four macro levels (*Release 1.2*)
+   * - F12
+     - The ECO pairs ran the released pair bench, which never sets ``above_only``, so no run showed two
+       abutted ECO copies with different settings over the ring. A CONTROL write that sets
+       ``above_only`` in every node it passes, whatever its hop count, passed every run.
+     - minor
+     - The ECO's bench patch gives the pair bench CONTROL bit 1 and a run that stages both copies
+       before either commits, sets ``above_only`` in one copy and not the other on the same pixels and
+       settings, then the other way round, and clears it in the east copy by a commit after its frame
+       start and a compute reset while the west copy streams on with it set. Both copies' outputs are
+       checked bit-exact against the patched model. Both ECO pair designs run the patched pair bench,
+       vectors and model, with the five released runs kept.
+     - ``test=one_sided`` (ECO pair bench), seen failing on the mutant in
+       ``eco/eco1/pair_mutants``, which passes every other run of both benches
+   * - F13
+     - The ECO bench wrote no CONTROL between a commit and its launch. A transfer register that loads
+       ``above_only`` from the staged set instead of the committed set passed all twelve runs.
+     - minor
+     - The interface states the outcome: a staged write after a commit has no effect on that commit.
+       ``test=commit_frame`` writes CONTROL while a second commit waits behind a transfer, and while a
+       compute reset holds the transfer. The stripe after takes the committed set, CONTROL reads the
+       value written, and that value applies at the next commit. Sign-off allows a bench twelve runs,
+       so the case extends that run. The mutant joins the ECO's own mutants.
+     - ``test=commit_frame`` of the ECO bench, ``make eco-mutants`` (``transfer_from_staged`` killed by
+       that run alone)
