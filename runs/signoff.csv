@@ -101,6 +101,22 @@ milkweed_dof_eco1_pair,setup_slack_ns,-0.078641
 milkweed_dof_eco1_pair,synth_cells,0
 milkweed_dof_eco1_pair,timed_endpoints,2068
 milkweed_dof_eco1_pair,wire_length_um,4826.56
+milkweed_dof_lp,bench_cycles,23590
+milkweed_dof_lp,bench_cycles_per_pixel,3
+milkweed_dof_lp,cell_area_um2,9297.53
+milkweed_dof_lp,cell_power_mw,24.8173
+milkweed_dof_lp,core_area_um2,65515.5
+milkweed_dof_lp,die_area_um2,67184.6
+milkweed_dof_lp,excepted_endpoints,113
+milkweed_dof_lp,exceptions,10
+milkweed_dof_lp,hold_slack_ns,0.00885
+milkweed_dof_lp,max_delays_ns,7.35
+milkweed_dof_lp,period_ns,1
+milkweed_dof_lp,power_mw,68.425
+milkweed_dof_lp,setup_slack_ns,0.050022
+milkweed_dof_lp,synth_cells,51217
+milkweed_dof_lp,timed_endpoints,40615
+milkweed_dof_lp,wire_length_um,725078
 milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
