@@ -4,8 +4,9 @@ milkweed-dof design review
 The plan was reviewed against the requirements before design work began. Each finding is a concrete
 case worked through the plan until it fails. R1 to R15 come from the review of the plan, R16 to R18
 from a second review of the same plan, R19 to R21 from the review of release 1.0, E1 to E5 from the
-review of the plan of ECO 1 (release 1.2), F9 to F11 from the review of release 1.1 and F12 and F13
-from the review of release 1.2. Bench runs are named by their ``test`` argument, flow runs by their
+review of the plan of ECO 1 (release 1.2), F9 to F11 from the review of release 1.1, F12 to F14 from
+the review of release 1.2, and P1 to P5 from the review of the plan of the low-power derivative
+(release 1.3). Bench runs are named by their ``test`` argument, flow runs by their
 record in runs/, and the project's own checks by their make target. The own checks ran on the
 signed-off layouts of both speed grades in the run *Release 1.1*.
 
@@ -257,3 +258,53 @@ signed-off layouts of both speed grades in the run *Release 1.1*.
        so the case extends that run. The mutant joins the ECO's own mutants.
      - ``test=commit_frame`` of the ECO bench, ``make eco-mutants`` (``transfer_from_staged`` killed by
        that run alone)
+   * - F14
+     - The released levels must stay byte for byte while the derivative is added, and nothing compared
+       them. Their GDS streams carried the date of writing, so no two builds had equal bytes.
+     - minor
+     - The GDS streams are written without dates. ``make signoff`` ends with ``make released-layout``,
+       which compares the GDS, DEF, netlists, SPEF, LEF, Liberty and pin-order files of the eight
+       released levels with ``runs/released_layout.sha256`` and fails on any difference or missing
+       file.
+     - ``make released-layout`` (*Power recovery*), seen failing on a changed SPEF and on a missing
+       Liberty model
+   * - P1
+     - The plan took the SRAMs' power as fixed and proposed chip-enable gating. The SRAM model charges
+       every rise and fall of its clock, chip enable or not, and the line buffer already enabled the
+       macros only for their reads and writes, so that measure saved nothing.
+     - serious
+     - A clock gate on each SRAM's clock, enabled on its reads, the edge after each read and its writes.
+       The goal is 70.0 mW, marked as an estimate, and a second goal holds the standard cells to
+       25.3 mW. The macro's timing at the SRAM pins is checked again at SS and FF.
+     - Sign-off's power check on the derivative's routed layout (both goals), its slack check at SS and
+       FF in both modes, the bench and the gate simulation of ``milkweed_dof_lp``
+   * - P2
+     - A new gate whose enable comes from slot and valid logic is low during a compute reset, so
+       registers with a synchronous reset behind it would keep their values through the reset.
+     - serious
+     - Every new gate's enable is ORed with its domain's synchronized reset.
+     - The bench's reset runs (``test=resets``, ``test=reset_sweep``), sign-off's gate simulation from
+       random starts, and ``make DERIVATIVE=lp xprop`` on the derivative's netlist
+   * - P3
+     - Fill and drain take about a third of the workload and under 1% of a stripe of 1,080 lines, so a
+       measure that saves only there counts on the workload and hardly in use.
+     - serious
+     - The goals stay on the workload. Every measure's saving is also given over the full-rate window
+       (line RMAX to the end of the first stripe), and the measures are ranked by it.
+     - Power runs of the released and the derivative's layouts over the window
+       (``signoff/window``, ``make power-window``), in the specification and the record *Power
+       recovery*
+   * - P4
+     - Threshold-voltage recovery saves little, since the cells' leakage at TT is 0.11 mW, and new
+       libraries in the shared settings would re-key every released level.
+     - minor
+     - No threshold-voltage swaps. The derivative's settings stand in ``flow/derivatives/lp.mk`` and its
+       stage scripts in ``flow/derivatives/lp``.
+     - ``make released-layout`` in ``make signoff``
+   * - P5
+     - A define in ``rtl/`` would change every released hand-off set and synthesis, and edits nearby
+       could move the hunks of the ECO 1 patch.
+     - serious
+     - The derivative's RTL is a patch in ``derivatives/lp``, applied by make to a copy of the frozen
+       RTL, from which its file list, synthesis and hand-off RTL are taken.
+     - ``make released-layout``, seen failing once

@@ -79,6 +79,39 @@ within 0.2 ps, and power within 0.1 mW. The 1.0 GHz ECO macro's ``clk`` skew is 
 released pairs do (+122.9 ps setup at SS and +9.6 ps hold at FF at 1.0 GHz, +69.2 ps and +9.9 ps at
 1.2 GHz), and their models agree with flat timing within 0.70 ps and 1.04 ps.
 
+Low-power derivative (release 1.3)
+----------------------------------
+
+Release 1.3 adds ``milkweed_dof_lp``, the 1.0 GHz macro rebuilt for power with clock gates on its
+SRAMs and on registers that hold. Its function, ports, registers, pin order, outline, SRAM placement,
+supply grid and period are those of ``milkweed_dof``, and software sees no difference. It does not
+have the ECO 1 setting or the REVISION register, so REVISION reads 0 as on the released macro.
+
+=====================================  ============================
+Item                                   Low-power derivative
+=====================================  ============================
+Sign-off level                         ``milkweed_dof_lp``
+Sign-off level of the pair             ``milkweed_dof_lp_pair``
+Build command                          ``make DERIVATIVE=lp``
+Hand-off set                           ``build/handoff_lp/``
+Committed views                        ``views/lp/``
+=====================================  ============================
+
+Take every file from the derivative's own hand-off set: the layout, netlists, parasitics, timing
+models and RTL all differ from the 1.0 GHz macro's. Its LEF abstract and pin-order file equal release
+1.0's line for line after the title, so it drops into the same row, but a row takes copies of one
+level only, because both levels define the cell ``milkweed_dof``. The Liberty libraries carry the
+level's name (``milkweed_dof_lp_ss``, for example).
+
+On the workload of the locked testbench the derivative takes 68.43 mW against 86.99 mW, and its
+standard cells 24.82 mW against 28.31 mW. Over the full-rate part of the same run it takes 84.61 mW
+against 94.36 mW (run *Power recovery*). The SRAM figures rest on the SRAM model's clock-pin energy,
+so both totals are estimates. The hand-off models carry no power.
+
+The derivative keeps less setup margin than the released macro, +50.0 ps at SS against +138.4 ps,
+because its last stage gives slack away for power. Hold is +8.8 ps at FF (released +11.6 ps), the
+``clk`` insertion 257.9 ps and the skew 42.7 ps at SS. Flat timing of its pair is in the record.
+
 Placement and orientation
 -------------------------
 
@@ -432,6 +465,11 @@ file are the ones that ``make views`` builds, which sign-off compares with the c
      - ``build/handoff_1200mhz/``
      - ``views/1200mhz/``
      - ``milkweed_dof_1200mhz``
+   * - Low-power derivative
+     - ``make DERIVATIVE=lp handoff``
+     - ``build/handoff_lp/``
+     - ``views/lp/``
+     - ``milkweed_dof_lp``
 
 Both sets hold the same file names. The Liberty libraries are named after the grade with the corner
 appended (``milkweed_dof_ss`` and ``milkweed_dof_1200mhz_ss``, for example), while the cell and the LEF

@@ -6,6 +6,11 @@ The macro ``milkweed_dof`` has a pixel input and a pixel output on ``clk``, the 
 sampled on the rising edge of its clock. The tables give the sizes for ``RMAX`` = 5, the design's
 maximum radius. The design, its arithmetic and its sizes are in *milkweed-dof specification*.
 
+The low-power derivative ``milkweed_dof_lp`` has exactly the ports, registers, timing of transfers
+and outcomes of every request of the 1.0 GHz macro of release 1.0, and this document holds for it
+unchanged. Software cannot tell the two apart. It does not have the ECO 1 setting ``above_only`` or the
+REVISION register.
+
 Ports of milkweed_dof
 ---------------------
 

@@ -763,6 +763,189 @@ Each ECO level keeps the limits of the level it starts from. Its sign-off config
 cells of the start (``FILL_*``) excepted, and holds the cells added and nets rerouted to these
 bounds.
 
+Low-power derivative
+--------------------
+
+Release 1.3 adds ``milkweed_dof_lp``, a derivative of the 1.0 GHz macro that spends less power on
+the same work. Its function, ports, pin order, outline, SRAMs, power grid and period are those of
+``milkweed_dof``, so it drops into the same row, and every limit of ``milkweed_dof`` holds for it.
+Its pair of two abutted copies is ``milkweed_dof_lp_pair``. It does not carry ECO 1, because the
+locked testbench does not know ``above_only``. The released levels, the ECO levels included, keep
+their RTL, scripts, settings and layouts, and ``make signoff`` compares their layout and view files
+with the committed sums in ``runs/released_layout.sha256``.
+
+Targets
+~~~~~~~
+
+On the workload of the locked testbench (``test=workload``, 23,590 cycles at 1.0 GHz), at TT:
+
+* ``power_mw`` at most 70.0 mW, 17.0 mW under the release's 86.99 mW
+* the standard cells, ``power_mw - macro_power_mw``, at most 25.3 mW, 3.0 mW under the release's 28.3 mW
+
+The SRAMs count as their model's power plus 3 mW each. Their model charges 1.345 pJ on every rise
+and fall of the clock pin, chip enable or not, and no silicon figure stands behind it, so every SRAM
+figure here, and the totals, are estimates. The standard-cell figures rest on the kit's own models.
+
+Every figure is also given over the full-rate window of the same run, from the first pixel of input
+line RMAX of the first stripe to its last pixel (4,281.5 to 8,118.5 ns, ``make power-window``). The
+workload is two stripes of ten lines, so fill and drain take about a third of it, against under 1% in
+the ISP's stripes of 1,080 lines. A measure that saves only while the pipeline is idle counts on the
+workload and hardly in use, so the measures are ranked by their full-rate saving.
+
+Baseline
+~~~~~~~~
+
+Release 1.1's layout of ``milkweed_dof`` (run *Power recovery*, sign-off's power check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - Workload, mW
+     - Full rate, mW
+   * - SRAMs, 3 mW each
+     - 30.00
+     - 30.00
+   * - SRAMs, model (clock pins 26.9)
+     - 28.68
+     - 28.91
+   * - Clock tree and gates
+     - 5.09
+     - 5.39
+   * - Registers
+     - 11.30
+     - 13.18
+   * - Combinational
+     - 11.92
+     - 16.87
+   * - Total
+     - 86.99
+     - 94.36
+
+Each SRAM is read once for every output pixel and one of them is written once for every input pixel,
+so a pixel takes ten reads and one write. The reads and writes fall on 23% of the workload's cycles
+and on 37% at full rate, but the clock of every SRAM ran in every cycle. Of the 9,224 registers,
+5,660 were clocked in every cycle (9.58 of the 11.30 mW), among them the data stages of both filter
+passes, which run on in every idle cycle. The clock tree's 977 leaf buffers took 4.09 mW and its upper
+levels 0.81 mW.
+
+Measures
+~~~~~~~~
+
+Each estimate was made from the baseline's instance report before the measure was built. The
+measured saving is the change of the classes and units that the measure touches, in the derivative's
+routed layout against the baseline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 22
+
+   * - Measure
+     - Estimate, workload
+     - Estimate, full rate
+     - Measured, workload
+     - Measured, full rate
+     - Basis of the estimate
+   * - SRAM clock gate
+     - 15.1
+     - 8.1
+     - 15.17
+     - 8.89
+     - 26.9 mW of clock pins, 44% of edges kept (70% at full rate)
+   * - Output FIFO entries gated
+     - 0.35
+     - 0.35
+     - 0.31
+     - 0.31
+     - 272 registers written once in eight pixels
+   * - Clock tree for power, downsizing
+     - 1.1
+     - 1.1
+     - 0.23
+     - not run
+     - a fifth of the leaf power, 3% of the combinational
+   * - Filter data stages gated
+     - 2.4
+     - 0
+     - 1.70
+     - 0.45
+     - 4,270 registers and their leaves idle in 37% of the cycles
+   * - Tap colour selects gated
+     - 0.3
+     - 0
+     - 0.25
+     - 0.02
+     - 640 registers idle in 37% of the cycles
+
+The filter and select figures are their registers alone. The clock tree as a whole fell from 5.09
+to 4.13 mW on the workload, as the leaves behind the new gates idle, and rose from 5.39 to 5.46 mW at
+full rate, where the gates add cells and the tree has 1,056 leaves against 977. The clock tree for
+power and the downsizing were judged against the derivative's first layout, which had the RTL
+measures alone (68.65 mW, standard cells 25.07 mW), and were not run over the window on their own.
+The derivative's layout (run *Power recovery*) gives 68.43 mW on the workload, of which the
+standard cells take 24.82 mW, and 84.61 mW at full rate, of which they take 34.53 mW.
+
+Operand isolation of the filters' multipliers was not built. At full rate every multiplier input
+carries a colour that is kept, and the discarded results of lines 0 to 4 fall in fill, so its
+full-rate figure is zero.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every new gate is a ``dof_clock_gate`` instance. Its enable is ORed with its domain's synchronized
+reset, because the registers have synchronous resets and must see the edges of a reset, and its test
+pin takes ``scan_en``, so every gated register shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Gate
+     - Clocks
+     - Enable, besides the reset
+   * - ``u_sram_gate``, one an SRAM
+     - the SRAM's clock pin
+     - the bank's read (``read_rise``), the edge after it (``read_capture``), or this SRAM's
+       write (``write_rise``)
+   * - ``u_stage_gate`` in ``u_vfilt``
+     - the four data stages, ``col_sum`` and the colour and marker stages
+     - ``tap_valid`` or any stage valid
+   * - ``u_stage_gate`` in ``u_hfilt``
+     - colour select, digits, products, sums and ``row_data``
+     - any colour phase in flight, or ``row_valid``
+   * - ``u_window_gate`` in ``u_hfilt``
+     - the eleven-pixel window
+     - ``pixel_valid``
+   * - ``u_select_gate``, one an SRAM
+     - ``selected``
+     - any colour selected, or the cycle after the last
+   * - ``u_entry_gate``, one an entry
+     - an entry of the output FIFO
+     - a write to that entry
+
+The SRAM's clock keeps the edge after each read, because the testbench's SRAM model flags a macro
+that is selected on the edge after a read, and it must see that edge unselected. The SRAM's inputs
+are still launched on the falling edge of the free clock, and the enable comes from rising-edge
+registers a cycle ahead, so its gate has a full cycle of setup. The data stages of the filters hold
+only where nothing downstream reads them, and ``selected`` takes the zero after the last colour as
+before, so the outputs equal the released macro's in every cycle.
+
+RTL and flow
+~~~~~~~~~~~~
+
+The derivative's RTL is the patch ``derivatives/lp/rtl.patch``, which make applies, in the order of
+``derivatives/lp/series``, to a copy of the frozen RTL in ``build/lp/src`` (``make DERIVATIVE=lp
+derivative-src``). Its file list, synthesis, equivalence reference and hand-off RTL come from that
+copy. ``make DERIVATIVE=lp`` builds it with the settings of ``flow/derivatives/lp.mk`` and the stage
+scripts in ``flow/derivatives/lp``, which replace two of the released ones:
+
+* ``cts.tcl`` places each clock gate at the centre of the registers that it clocks, and builds the
+  tree with BUFx4f leaves and a slew aim of 60 ps at SS, within the fanout limit of 10.
+* ``recover.tcl``, a stage of its own after routing, downsizes cells on paths with slack while
+  keeping 50 ps of setup at SS, repairs hold at FF, and routes the changed nets again. Threshold
+  voltages are not swapped, because the cells' leakage at TT is 0.11 mW.
+
 Test
 ----
 
