@@ -242,3 +242,21 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - n/a
+   * - `Power recovery <power_recovery.rst>`_, ``milkweed_dof_lp``, RTL measures alone
+     - 8c2131e and the derivative's patch
+     - routed, power and timing checks
+     - +98.9
+     - 0
+     - +8.5
+     - 0
+     - -
+     - -
+   * - `Power recovery <power_recovery.rst>`_, ``milkweed_dof_lp`` at 4dd487a, with --record
+     - 8c2131e and the derivative's patch
+     - SIGNOFF PASS
+     - +50.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 9,297.5
