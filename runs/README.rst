@@ -248,7 +248,7 @@ dash means the stage was not reached. The records beside this file give the caus
      - +98.9
      - 0
      - +8.5
-     - 0
+     - 16 (global route)
      - -
      - -
    * - `Power recovery <power_recovery.rst>`_, ``milkweed_dof_lp`` at 4dd487a, with --record
@@ -257,6 +257,6 @@ dash means the stage was not reached. The records beside this file give the caus
      - +50.0
      - 0
      - +8.8
-     - 0
+     - 14 (global route)
      - 0
      - 9,297.5
