@@ -448,6 +448,15 @@ clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 	done; \
 	exit $$status
 
+# worst setup and hold into and out of the SRAMs at SS and FF, on sign-off's parasitics
+.PHONY: sram-paths
+sram-paths: $(CLOCK_DB) scripts/sram_paths.tcl
+	for corner in SS FF; do \
+	  CORNER=$$corner CHECK_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+	    $(PNR) -log $(REPORTS)/sram_paths_$$corner.log scripts/sram_paths.tcl > /dev/null || exit 1; \
+	  grep '^sram paths\|^FAIL' $(REPORTS)/sram_paths_$$corner.log; \
+	done
+
 # Sign-off judges fanout only on the nets that it times, so the scan_en tree and the tie nets are
 # counted against the limit of the constraints from each final DEF.
 FANOUT_LIMIT ?= 10
@@ -491,9 +500,10 @@ power-window: $(RTL) tests/power/workload_window.sv scripts/check_window.py
 # All steps run, also after a failure; the failed ones are listed at the end. (A recipe line that
 # names $(MAKE) runs even under make -n, so the sign-off runs stand on lines of their own.)
 SIGNOFF_GRADES := 1200mhz
-OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO),,proofs) \
+OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO)$(DERIVATIVE),,proofs) \
   fanout-check pair-fanout-check eq-final \
-  $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs))
+  $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs)) \
+  $(if $(DERIVATIVE),power-window sram-paths)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
@@ -507,6 +517,7 @@ signoff:
 	  $(MAKE) --no-print-directory GRADE=$$grade ECO=eco1 signoff-level \
 	    || echo "$(DESIGN)$${grade:+_$$grade}_eco1 build" >> $(SIGNOFF_FAILED); \
 	done
+	$(MAKE) --no-print-directory DERIVATIVE=lp signoff-level || echo "$(DESIGN)_lp build" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory released-layout || echo "released layout" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -703,8 +714,18 @@ early-eco: $(ECO_SRC)/.applied
 # Steps joined by '|' run side by side. Make builds the patched sources once, ahead of the steps
 # that read them.
 ci: $(ECO_SRC)/.applied
-	scripts/ci.sh 'signoff-ci|early-eco' check-generated proofs ci-flow check-floorplan sdc-check eq early \
-	  early-pair 'signoff-ci-grades|signoff-ci-eco' early-grades
+	$(MAKE) --no-print-directory DERIVATIVE=lp derivative-src
+	scripts/ci.sh 'signoff-ci|early-eco|signoff-ci-lp' check-generated proofs ci-flow check-floorplan sdc-check eq \
+	  early early-pair 'signoff-ci-grades|signoff-ci-eco|early-lp' early-grades
+
+# The low-power derivative in CI: the bench, coverage and mutants of its patched RTL, and an early
+# run of its macro on the placed and stitched layout and of its pair on the committed views.
+.PHONY: signoff-ci-lp early-lp
+signoff-ci-lp:
+	signoff run signoff/$(DESIGN)_lp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)_lp.ci
+
+early-lp:
+	$(MAKE) --no-print-directory DERIVATIVE=lp early early-pair
 
 clean:
 	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq
