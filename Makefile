@@ -503,7 +503,7 @@ SIGNOFF_GRADES := 1200mhz
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO)$(DERIVATIVE),,proofs) \
   fanout-check pair-fanout-check eq-final \
   $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs)) \
-  $(if $(DERIVATIVE),power-window sram-paths)
+  $(if $(DERIVATIVE),power-window sram-paths lp-select-check)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
@@ -779,6 +779,15 @@ eco-proofs: $(ECO_SRC)/.applied tests/mutants/eco_copy_window.sby tests/mutants/
 	grep -q 'failed assertion' $(FORMAL)/eco_strict.log && \
 	grep -qx 'FAIL .*' $(FORMAL)/eco_reach/status && \
 	test -s $(FORMAL)/eco_reach/engine_0/trace.vcd
+
+# The select_tail mutants of the derivative change no port, so the locked bench cannot catch them. A
+# check bound into the line buffer holds each gated colour select to the free-running one; it must
+# pass on the derivative's RTL and fail on each mutant.
+LP_SELECT_MUTANTS := $(sort $(wildcard tests/lp/*.patch))
+
+.PHONY: lp-select-check
+lp-select-check: $(DERIVATIVE_SRC)/.applied tests/lp/select_check.sv $(LP_SELECT_MUTANTS) scripts/lp_select_check.sh
+	VERILATOR="$(VERILATOR)" scripts/lp_select_check.sh $(DERIVATIVE_SRC) build/lp/select_check $(LP_SELECT_MUTANTS)
 
 # the derivative's RTL: the patches of its series file, in order, on a copy of the frozen RTL
 DERIVATIVE_PATCHES := $(if $(DERIVATIVE),$(addprefix $(DERIVATIVE_DIR)/,$(shell cat $(DERIVATIVE_DIR)/series)))

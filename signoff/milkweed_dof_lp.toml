@@ -47,13 +47,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin feeds only its own domain's two-stage reset synchronizer"
 
-# The locked bench with a check bound into the line buffer: each gated colour select must hold the
-# value of the free-running select in every cycle, which the ports do not show.
-[[extra_bench]]
-top = "milkweed_dof_tb"
-files = ["tb/models/fakeram7_256x256.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/milkweed_dof_tb.sv", "tests/lp/select_check.sv"]
-plusargs = ["+test=workload", "+test=resets", "+test=stalls +seed=1"]
-
 # hand-off views, committed and rebuilt
 [[rebuilt]]
 committed = "views/lp/milkweed_dof.lef"
