@@ -117,6 +117,20 @@ milkweed_dof_lp,setup_slack_ns,0.050022
 milkweed_dof_lp,synth_cells,51217
 milkweed_dof_lp,timed_endpoints,40615
 milkweed_dof_lp,wire_length_um,725078
+milkweed_dof_lp_pair,bench_cycles,7060
+milkweed_dof_lp_pair,cell_area_um2,24.3194
+milkweed_dof_lp_pair,core_area_um2,3359.23
+milkweed_dof_lp_pair,die_area_um2,138848
+milkweed_dof_lp_pair,excepted_endpoints,50
+milkweed_dof_lp_pair,exceptions,6
+milkweed_dof_lp_pair,hold_slack_ns,-0.207946
+milkweed_dof_lp_pair,max_delays_ns,6.35
+milkweed_dof_lp_pair,period_ns,1
+milkweed_dof_lp_pair,power_mw,136.895
+milkweed_dof_lp_pair,setup_slack_ns,-0.190347
+milkweed_dof_lp_pair,synth_cells,0
+milkweed_dof_lp_pair,timed_endpoints,2068
+milkweed_dof_lp_pair,wire_length_um,4825.7
 milkweed_dof_pair,bench_cycles,7060
 milkweed_dof_pair,cell_area_um2,24.3194
 milkweed_dof_pair,core_area_um2,3359.23
