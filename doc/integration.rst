@@ -110,7 +110,8 @@ so both totals are estimates. The hand-off models carry no power.
 
 The derivative keeps less setup margin than the released macro, +50.0 ps at SS against +138.4 ps,
 because its last stage gives slack away for power. Hold is +8.8 ps at FF (released +11.6 ps), the
-``clk`` insertion 257.9 ps and the skew 42.7 ps at SS. Flat timing of its pair is in the record.
+``clk`` insertion 257.9 ps and the skew 42.7 ps at SS. Its pair times flat at +50.4 ps setup at SS
+and +10.4 ps hold at FF in both modes, and its models agree with flat timing within 0.71 ps.
 
 Placement and orientation
 -------------------------
