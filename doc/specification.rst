@@ -1150,3 +1150,19 @@ the load condition of ``active_above_only`` in ``u_pipe1``. The other control su
 ``pixel_issue`` inverted as the load condition of ``distance`` in ``u_pipe1``, survives both benches
 and has no answer yet. The full draw catches 29 of 30 both times, and its survivor is ``tap_seen``,
 listed above.
+
+The low-power derivative runs the locked bench on its own RTL, with every run bit-exact and
+throughput 3.000 cycles per pixel, and its sign-off draw catches 30 of 30 mutants and 16 of 20 in
+control logic. Two control survivors are those of the released RTL (``class_keep`` and the phase term
+of ``row_valid``, proved above on the released RTL, whose logic there the patch does not touch). The
+other two are new, in ``select_tail`` of the tap colour select: ``|color_select`` inverted at its
+input (SRAM 5) and ``select_tail`` inverted where the gate reads it (SRAM 0). Each holds a colour
+select one cycle longer, while ``tap_valid`` is low, and no port shows it. ``make DERIVATIVE=lp
+lp-select-check`` binds a check into the line buffer (``tests/lp/select_check.sv``) that holds every
+gated select to the value of the free-running one in every cycle, and runs three runs of the locked
+bench with it: it passes on the derivative and fails on both mutants (``tests/lp/*.patch``). Sign-off's
+mutant runs read a flattened copy of the RTL, in which the bound check finds no line buffer, so the
+check stands outside sign-off. A proof that the two mutants change no output of the line buffer was
+tried, and was stopped undecided after about 5 minutes a task. In the derivative's pair the draw
+catches 29 of 30, and besides ``tap_seen`` one mutant survives that holds the test pin of an SRAM clock
+gate at 0, which acts only in scan shift.
