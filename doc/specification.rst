@@ -1164,5 +1164,5 @@ bench with it: it passes on the derivative and fails on both mutants (``tests/lp
 mutant runs read a flattened copy of the RTL, in which the bound check finds no line buffer, so the
 check stands outside sign-off. A proof that the two mutants change no output of the line buffer was
 tried, and was stopped undecided after about 5 minutes a task. In the derivative's pair the draw
-catches 29 of 30, and besides ``tap_seen`` one mutant survives that holds the test pin of an SRAM clock
-gate at 0, which acts only in scan shift.
+catches 28 of 30 and 20 of 20 in control logic. Its survivors are ``tap_seen``, listed above, and a
+mutant that holds the test pin of an SRAM clock gate at 0, which acts only in scan shift.
