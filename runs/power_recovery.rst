@@ -120,8 +120,9 @@ Sign-off
 --------
 
 ``signoff run signoff/milkweed_dof_lp.toml --release`` passed every check but ``record``, because
-``runs/signoff.csv`` had no row for the new level. A whole run with ``--record`` wrote its rows, and
-the release run that followed is given below::
+``runs/signoff.csv`` had no row for the new level. A whole run with ``--record`` wrote its rows and
+passed, and the release run that followed ended ``SIGNOFF PASS milkweed_dof_lp: 30 passed`` on the
+same layout::
 
    PASS  power        4 of 4 items passed
    PASS  slack        36 of 36 items passed
@@ -155,6 +156,14 @@ registers' mean at every corner. The own checks pass: scan shift through all 17 
 four-state reset on the RTL and the netlist, SLVT 5.2%, the floorplan, the fanout of 2,661 untimed
 nets (largest 10), the pin order (equal to release 1.0's after the title line), and the team's
 equivalence check of the final netlist against the derivative's RTL.
+
+The pair ``milkweed_dof_lp_pair``, built from the derivative's hand-off set alone, ends SIGNOFF OPEN
+on exactly the three ``tool:`` items of the released pairs, with its own figures in ``tb/pending``
+(sign-off reads -190.4 ps of output setup at SS and -208.0 ps of input hold at SS on the bus ports,
+budgets counted from the clock edge). ``make pair-timing`` stands in: the whole pair meets setup by
++50.4 ps at SS and hold by +10.4 ps at FF in both modes, and the models agree with flat timing
+within 0.71 ps on boundary paths and 0.50 ps on clock latency. Its fanout check passes (2 untimed
+nets, largest fanout 2).
 
 Not run
 -------
