@@ -139,7 +139,7 @@ same layout::
      - Shift mode
    * - Setup at SS / TT / FF
      - +50.0 / +173.2 / +232.4 ps
-     - +713.7 ps at SS
+     - +713.7 / +783.0 / +818.9 ps
    * - Hold at SS / FF
      - +15.6 / +8.8 ps
      - +15.6 / +8.8 ps
