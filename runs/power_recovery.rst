@@ -165,9 +165,21 @@ budgets counted from the clock edge). ``make pair-timing`` stands in: the whole 
 within 0.71 ps on boundary paths and 0.50 ps on clock latency. Its fanout check passes (2 untimed
 nets, largest fanout 2).
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone with an empty HOME, at commit ``2b90fdc``, ended ``ci: 15 passed, 0
+failed`` in 19 minutes 6 seconds. The derivative's bench, coverage and mutants ran beside the
+released macro's, and its early runs beside the ECO benches. The first try at the same commit failed
+one step: in the mutant check of ``milkweed_dof_eco1`` the sign-off command could not start one of
+its own bench scripts (``prlimit: failed to execute ... Text file busy``), while three sign-off runs
+shared the cores. Nothing in the project had changed between the two tries.
+
 Not run
 -------
 
 The clock-tree and downsizing measures were not run over the window on their own, and no layout
 had a single RTL measure, so each RTL measure's saving is read from the classes and units that it
-touches in one layout. The DRC check ran its default draw only.
+touches in one layout. The DRC check ran its default draw only. ``make signoff`` of all ten levels
+from a clean checkout was not run, so the released levels were rebuilt and compared byte for byte but
+not signed off again in this release.
