@@ -1121,7 +1121,7 @@ the case extends ``test=commit_frame`` rather than adding a run.
 ``transfer_from_staged``, loads the transfer register's ``above_only`` from the staged set instead of
 the committed set. It passes every run of the ECO bench of release 1.2 and is killed only by the
 CONTROL writes of ``test=commit_frame``, by each window alone. That kill also shows that the writes land
-before the launch. Known gaps of the ECO bench: the reset value of the committed and transfer copies of
+before the launch. In release 1.3 all 18 were killed at both periods. Known gaps of the ECO bench: the reset value of the committed and transfer copies of
 ``above_only`` cannot be seen (the reset set has strength 0), and ``>`` in place of ``>=`` in the depth
 comparison gives the same bins, so no test can tell them apart.
 
