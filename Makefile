@@ -780,9 +780,9 @@ eco-proofs: $(ECO_SRC)/.applied tests/mutants/eco_copy_window.sby tests/mutants/
 	grep -qx 'FAIL .*' $(FORMAL)/eco_reach/status && \
 	test -s $(FORMAL)/eco_reach/engine_0/trace.vcd
 
-# The select_tail mutants of the derivative change no port, so the locked bench cannot catch them. A
-# check bound into the line buffer holds each gated colour select to the free-running one; it must
-# pass on the derivative's RTL and fail on each mutant.
+# The select_tail mutants of the derivative survive the locked bench, since they hold a colour select
+# only while tap_valid is low. A check bound into the line buffer holds each gated colour select to
+# the free-running one; it must pass on the derivative's RTL and fail on each mutant.
 LP_SELECT_MUTANTS := $(sort $(wildcard tests/lp/*.patch))
 
 .PHONY: lp-select-check
