@@ -783,7 +783,7 @@ eco-proofs: $(ECO_SRC)/.applied tests/mutants/eco_copy_window.sby tests/mutants/
 # The select_tail mutants of the derivative survive the locked bench, since they hold a colour select
 # only while tap_valid is low. A check bound into the line buffer holds each gated colour select to
 # the free-running one; it must pass on the derivative's RTL and fail on each mutant.
-LP_SELECT_MUTANTS := $(sort $(wildcard tests/lp/*.patch))
+LP_SELECT_MUTANTS := $(sort $(wildcard tests/lp/select_tail_*.patch))
 
 .PHONY: lp-select-check
 lp-select-check: $(DERIVATIVE_SRC)/.applied tests/lp/select_check.sv $(LP_SELECT_MUTANTS) scripts/lp_select_check.sh
