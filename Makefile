@@ -503,7 +503,7 @@ SIGNOFF_GRADES := 1200mhz
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO)$(DERIVATIVE),,proofs) \
   fanout-check pair-fanout-check eq-final \
   $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs)) \
-  $(if $(DERIVATIVE),power-window sram-paths lp-select-check)
+  $(if $(DERIVATIVE),power-window sram-paths lp-select-check lp-gate-check)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff:
@@ -788,6 +788,15 @@ LP_SELECT_MUTANTS := $(sort $(wildcard tests/lp/select_tail_*.patch))
 .PHONY: lp-select-check
 lp-select-check: $(DERIVATIVE_SRC)/.applied tests/lp/select_check.sv $(LP_SELECT_MUTANTS) scripts/lp_select_check.sh
 	VERILATOR="$(VERILATOR)" scripts/lp_select_check.sh $(DERIVATIVE_SRC) build/lp/select_check $(LP_SELECT_MUTANTS)
+
+# No bench of the sign-off command runs scan shift, so an SRAM clock gate whose test pin is held at 0
+# survives its mutants. A bench of its own raises scan_en in mid-traffic and checks that every clock
+# gate passes every edge while it is high; it must pass on the derivative's RTL and fail on the mutant.
+LP_GATE_MUTANTS := tests/lp/sram_gate_test_pin_low.patch
+
+.PHONY: lp-gate-check
+lp-gate-check: $(DERIVATIVE_SRC)/.applied tests/lp/gate_check.sv $(LP_GATE_MUTANTS) scripts/lp_gate_check.sh
+	VERILATOR="$(VERILATOR)" scripts/lp_gate_check.sh $(DERIVATIVE_SRC) build/lp/gate_check $(LP_GATE_MUTANTS)
 
 # the derivative's RTL: the patches of its series file, in order, on a copy of the frozen RTL
 DERIVATIVE_PATCHES := $(if $(DERIVATIVE),$(addprefix $(DERIVATIVE_DIR)/,$(shell cat $(DERIVATIVE_DIR)/series)))
