@@ -1165,4 +1165,12 @@ mutant runs read a flattened copy of the RTL, in which the bound check finds no 
 check stands outside sign-off. A proof that the two mutants change no output of the line buffer was
 tried, and was stopped undecided after about 5 minutes a task. In the derivative's pair the draw
 catches 28 of 30 and 20 of 20 in control logic. Its survivors are ``tap_seen``, listed above, and a
-mutant that holds the test pin of an SRAM clock gate at 0, which acts only in scan shift.
+mutant that holds the test pin of an SRAM clock gate at 0, which acts only in scan shift. ``make
+DERIVATIVE=lp lp-gate-check`` answers it with a bench of its own (``tests/lp/gate_check.sv``), which
+resets the derivative, drives random traffic into every input and holds ``scan_en`` high for three
+windows of 300 cycles. A check bound into every ``dof_clock_gate`` fails any cycle in which the gate
+passes no edge while ``scan_en`` is high at the macro's port. With three seeds it passes on the
+derivative, where all 52 gates pass every edge and each of the ten SRAM gates is seen with its enable
+both low and high, and it fails on the mutant (``tests/lp/sram_gate_test_pin_low.patch``, the test pin
+of the gate of SRAM 4). The RTL has no scan chains, so the registers take the random traffic while
+``scan_en`` is high. The check stands outside sign-off for the reason given for the select check.
