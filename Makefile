@@ -718,11 +718,12 @@ ci: $(ECO_SRC)/.applied
 	scripts/ci.sh 'signoff-ci|early-eco|signoff-ci-lp' check-generated proofs ci-flow check-floorplan sdc-check eq \
 	  early early-pair 'signoff-ci-grades|signoff-ci-eco|early-lp' early-grades
 
-# The low-power derivative in CI: the bench, coverage and mutants of its patched RTL, and an early
-# run of its macro on the placed and stitched layout and of its pair on the committed views.
+# The low-power derivative in CI: the bench, coverage and mutants of its patched RTL, its clock gate
+# check, and an early run of its macro on the placed and stitched layout and of its pair on the committed views.
 .PHONY: signoff-ci-lp early-lp
 signoff-ci-lp:
 	signoff run signoff/$(DESIGN)_lp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)_lp.ci
+	$(MAKE) --no-print-directory DERIVATIVE=lp lp-gate-check
 
 early-lp:
 	$(MAKE) --no-print-directory DERIVATIVE=lp early early-pair
