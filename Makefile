@@ -761,25 +761,34 @@ ECO_DESIGN := designs/$(BASE_LEVEL)_eco1.json
 eco-mutants: $(ECO_SRC)/.applied $(ECO_DESIGN) $(ECO_MUTANTS) scripts/eco_mutants.sh
 	scripts/eco_mutants.sh $(ECO_DESIGN) $(ECO_MUTANTS)
 
-# proof of the ECO 1 survivor in copy_above_only, on the patched sources
+# proofs of the ECO 1 survivors on the patched sources: copy_above_only in the crossing, then
+# distance in the input stage (the pair's survivor), three tasks at a time
 # The strict task must fail and the reach task must find its trace, as either would otherwise hide
 # a proof that holds for no run.
 ECO_PROOF_TASKS := prove strict reach
+ECO_PROOF_FILES := $(addprefix tests/mutants/,eco_copy_window.sby eco_copy_window.sv eco_copy.patch \
+  eco_distance_window.sby eco_distance_window.sv eco_distance.patch)
 
 .PHONY: eco-proofs
-eco-proofs: $(ECO_SRC)/.applied tests/mutants/eco_copy_window.sby tests/mutants/eco_copy_window.sv tests/mutants/eco_copy.patch
+eco-proofs: $(ECO_SRC)/.applied $(ECO_PROOF_FILES)
 	@mkdir -p $(FORMAL)
-	pids=""; \
-	for task in $(ECO_PROOF_TASKS); do \
-	  sby -f -d $(FORMAL)/eco_$$task tests/mutants/eco_copy_window.sby $$task > $(FORMAL)/eco_$$task.log 2>&1 & pids="$$pids $$!"; \
+	for harness in copy distance; do \
+	  pids=""; \
+	  for task in $(ECO_PROOF_TASKS); do \
+	    sby -f -d $(FORMAL)/eco_$${harness}_$$task tests/mutants/eco_$${harness}_window.sby $$task > $(FORMAL)/eco_$${harness}_$$task.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || true; done; \
+	done
+	status=0; \
+	for prefix in eco_copy eco_distance; do \
+	  for task in $(ECO_PROOF_TASKS); do echo "$$prefix $$task: $$(cat $(FORMAL)/$${prefix}_$$task/status 2>/dev/null)"; done; \
+	  grep -qx 'PASS .*' $(FORMAL)/$${prefix}_prove/status && \
+	  grep -qx 'FAIL .*' $(FORMAL)/$${prefix}_strict/status && \
+	  grep -q 'failed assertion' $(FORMAL)/$${prefix}_strict.log && \
+	  grep -qx 'FAIL .*' $(FORMAL)/$${prefix}_reach/status && \
+	  test -s $(FORMAL)/$${prefix}_reach/engine_0/trace.vcd || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || true; done; \
-	for task in $(ECO_PROOF_TASKS); do echo "$$task: $$(cat $(FORMAL)/eco_$$task/status 2>/dev/null)"; done; \
-	grep -qx 'PASS .*' $(FORMAL)/eco_prove/status && \
-	grep -qx 'FAIL .*' $(FORMAL)/eco_strict/status && \
-	grep -q 'failed assertion' $(FORMAL)/eco_strict.log && \
-	grep -qx 'FAIL .*' $(FORMAL)/eco_reach/status && \
-	test -s $(FORMAL)/eco_reach/engine_0/trace.vcd
+	exit $$status
 
 # The select_tail mutants of the derivative survive the locked bench, since they hold a colour select
 # only while tap_valid is low. A check bound into the line buffer holds each gated colour select to
