@@ -260,3 +260,12 @@ dash means the stage was not reached. The records beside this file give the caus
      - 14 (global route)
      - 0
      - 9,297.5
+   * - `ECO pair mutant <eco_pair_mutant.rst>`_, function checks of ``milkweed_dof_eco1_pair`` and ``milkweed_dof_eco1``
+     - 7b807f9 (patch)
+     - bench, coverage, mutants pass; survivor 106 proved to change no port
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
