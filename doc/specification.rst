@@ -1064,6 +1064,17 @@ task that covers the case in question.
        ``ring_clk`` as fast as ``clk`` the mutant differs (task ``strict``), and task ``reach`` finds a
        ``cfg_new`` that sets ``above_only``. That ``cfg_above_only`` is the only reader of
        ``copy_above_only`` follows from the RTL by inspection.
+   * - ``pixel_issue`` inverted as the load condition of ``distance`` in ``dof_input``
+     - ECO 1 pairs (``u_pipe1``)
+     - Proved (``make eco-proofs``, task ``prove`` of ``tests/mutants/eco_distance_window.sby``). With
+       the mutation ``distance`` loads in every cycle but the issue cycle, so after an issue it holds
+       the depth gap of the cycle before. The proof shows that an issue never follows an accept, a
+       settings load or another issue by one cycle, because the crossing answers only while
+       ``cfg_ready`` is low and so before any pixel is accepted. It takes the crossing and the input
+       stage with ``ring_clk`` as fast as ``clk`` and resets of one edge. With the answer flags of
+       the input stage free, the mutated register differs where it is read (task ``strict``), and
+       task ``reach`` finds an issue three cycles after an answer. That the partial products are the
+       only reader of ``distance`` follows from the RTL by inspection (record *ECO pair mutant*).
 
 The proofs run from the project root as ``sby -f -d build/formal/NAME
 tests/mutants/mutant_observers.sby NAME``, with NAME the task, and the mutations are kept as patches
@@ -1148,7 +1159,7 @@ Sign-off's own mutant draw on ``milkweed_dof_eco1_pair`` caught 18 of 20 control
 released pair runs and catches 19 of 20 with ``test=one_sided``, which kills ``active_load`` inverted as
 the load condition of ``active_above_only`` in ``u_pipe1``. The other control survivor,
 ``pixel_issue`` inverted as the load condition of ``distance`` in ``u_pipe1``, survives both benches
-and has no answer yet. The full draw catches 29 of 30 both times, and its survivor is ``tap_seen``,
+and is proved to change no port (table above). The full draw catches 29 of 30 both times, and its survivor is ``tap_seen``,
 listed above.
 
 The low-power derivative runs the locked bench on its own RTL, with every run bit-exact and
