@@ -799,6 +799,33 @@ LP_SELECT_MUTANTS := $(sort $(wildcard tests/lp/select_tail_*.patch))
 lp-select-check: $(DERIVATIVE_SRC)/.applied tests/lp/select_check.sv $(LP_SELECT_MUTANTS) scripts/lp_select_check.sh
 	VERILATOR="$(VERILATOR)" scripts/lp_select_check.sh $(DERIVATIVE_SRC) build/lp/select_check $(LP_SELECT_MUTANTS)
 
+# Proof that the select_tail mutant at the gate of SRAM 0 changes no output of the line buffer while
+# tap_valid is high, with a strict task that must fail and a reach task that must find its trace. The
+# tasks of the mutant at the input of SRAM 5 (input_*) stay undecided after 20 minutes and are left
+# out. Two solvers run at a time.
+LP_PROOF_MUTANTS := read
+
+.PHONY: lp-proofs
+lp-proofs: $(DERIVATIVE_SRC)/.applied tests/lp/select_miter.sby tests/lp/select_miter.sv $(LP_SELECT_MUTANTS)
+	@mkdir -p $(FORMAL)
+	for mutant in $(LP_PROOF_MUTANTS); do \
+	  for task in prove strict reach; do \
+	    echo "$${mutant}_$$task"; \
+	  done; \
+	done | xargs -P 2 -I TASK sh -c 'sby -f -d $(FORMAL)/lp_TASK tests/lp/select_miter.sby TASK > $(FORMAL)/lp_TASK.log 2>&1; true'
+	status=0; \
+	for mutant in $(LP_PROOF_MUTANTS); do \
+	  for task in prove strict reach; do \
+	    echo "$${mutant}_$$task: $$(cat $(FORMAL)/lp_$${mutant}_$$task/status 2>/dev/null) ($$(grep -o 'Elapsed clock time.*' $(FORMAL)/lp_$${mutant}_$$task.log))"; \
+	  done; \
+	  grep -qx 'PASS .*' $(FORMAL)/lp_$${mutant}_prove/status || status=1; \
+	  grep -qx 'FAIL .*' $(FORMAL)/lp_$${mutant}_strict/status || status=1; \
+	  grep -q 'failed assertion' $(FORMAL)/lp_$${mutant}_strict.log || status=1; \
+	  grep -qx 'FAIL .*' $(FORMAL)/lp_$${mutant}_reach/status || status=1; \
+	  test -s $(FORMAL)/lp_$${mutant}_reach/engine_0/trace.vcd || status=1; \
+	done; \
+	exit $$status
+
 # No bench of the sign-off command runs scan shift, so an SRAM clock gate whose test pin is held at 0
 # survives its mutants. A bench of its own raises scan_en in mid-traffic and checks that every clock
 # gate passes every edge while it is high; it must pass on the derivative's RTL and fail on the mutant.
