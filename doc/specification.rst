@@ -1173,8 +1173,34 @@ lp-select-check`` binds a check into the line buffer (``tests/lp/select_check.sv
 gated select to the value of the free-running one in every cycle, and runs three runs of the locked
 bench with it: it passes on the derivative and fails on both mutants (``tests/lp/*.patch``). Sign-off's
 mutant runs read a flattened copy of the RTL, in which the bound check finds no line buffer, so the
-check stands outside sign-off. A proof that the two mutants change no output of the line buffer was
-tried, and was stopped undecided after about 5 minutes a task. In the derivative's pair the draw
+check stands outside sign-off.
+
+For the mutant at the gate of SRAM 0, ``make DERIVATIVE=lp lp-proofs`` proves that the outputs of the
+line buffer never differ from the derivative's while ``tap_valid`` is high (``tests/lp/select_miter.sby``,
+task ``read_prove``, unbounded, about 12 minutes). The model holds the derivative's line buffer and a
+mutated copy side by side on shared inputs. The SRAMs are cut out, and both copies read the same free
+data. The proof script first checks that no register of the copy reads the mutated logic but
+``selected`` and the latch of its gate, and then replaces every register of the copy except
+``select_tail`` and ``selected`` of the mutated SRAM by the derivative's own. Both copies therefore
+power up in one state, except those two registers, which power up free on each side. Nothing is
+judged before the compute reset has acted once, and nothing else is assumed. ``tap_valid``,
+``tap_color``, ``tap_marks`` and ``tap_bin`` are equal in every cycle, and ``tap_data`` in every cycle
+with ``tap_valid`` high. Task ``read_strict`` compares ``tap_data`` in every cycle and fails, and task
+``read_reach`` finds a difference followed by a valid cycle in which a tap takes the mutated SRAM's
+selection, not zero. The same proof of the mutant at the input of SRAM 5 (task ``input_prove``) was
+stopped undecided after 20 minutes, with and without the invariants in the model, so it is not
+claimed.
+
+The link from the line buffer to the ports is argued from the RTL. ``tap_data`` is read only by
+``u_vfilt``, and every data stage there shifts on the one gated clock of ``u_stage_gate``. A column
+sum is taken by ``u_output`` only with ``col_valid`` high, which is ``valid_stage[4]``. That bit was
+``tap_valid`` five edges before, and the gate passed each of those edges because ``tap_valid`` or a
+stage valid was high. The sum is thus formed from the ``tap_data`` of a cycle with ``tap_valid`` high
+and from ``coeff``, which loads only with the first colour of a valid tap. ``u_output`` loads its red
+and green samples and its FIFO entries only with ``col_valid``, and the mutations touch no other path
+to a port.
+
+In the derivative's pair the draw
 catches 28 of 30 and 20 of 20 in control logic. Its survivors are ``tap_seen``, listed above, and a
 mutant that holds the test pin of an SRAM clock gate at 0, which acts only in scan shift. ``make
 DERIVATIVE=lp lp-gate-check`` answers it with a bench of its own (``tests/lp/gate_check.sv``), which
