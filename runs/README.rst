@@ -269,3 +269,12 @@ dash means the stage was not reached. The records beside this file give the caus
      - -
      - -
      - -
+   * - `Release 1.3 <release_1_3.rst>`_, ``make signoff`` of all ten levels at 807bcf3 from a clean checkout
+     - 8c2131e / 7b807f9 (patch) / the derivative's patch
+     - SIGNOFF PASS (release bars), all five macros; the five pairs OPEN (three tool items each)
+     - +138.4 / +77.5 / +138.4 / +77.5 / +50.0
+     - 0
+     - +11.6 / +10.4 / +11.6 / +10.4 / +8.8
+     - 0
+     - 0
+     - 9,263.2 / 9,470.2 / 9,270.1 / 9,476.8 / 9,297.5

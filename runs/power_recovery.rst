@@ -181,5 +181,4 @@ Not run
 The clock-tree and downsizing measures were not run over the window on their own, and no layout
 had a single RTL measure, so each RTL measure's saving is read from the classes and units that it
 touches in one layout. The DRC check ran its default draw only. ``make signoff`` of all ten levels
-from a clean checkout was not run, so the released levels were rebuilt and compared byte for byte but
-not signed off again in this release.
+from a clean checkout was not run within this record. It ran later, in the record *Release 1.3*.
