@@ -66,16 +66,16 @@ Released and ECO levels
 -----------------------
 
 Every figure of the eight released levels equals release 1.2's: sign-off's ``record`` check, which
-compares each run's figures with its rows of ``runs/signoff.csv``, passed on each. The macros give setup +138.4 ps and +77.5 ps at SS and hold +11.6 ps and +10.4 ps at FF,
-and power 86.99 mW and 99.56 mW on the workload. The ECO macros give +138.4 ps and +77.5 ps at
+compares each run's figures with its rows of ``runs/signoff.csv``, passed on each. The macros give
+setup +138.4 ps and +77.5 ps at SS and hold +11.6 ps and +10.4 ps at FF, and power 86.99 mW and 99.56 mW on the workload. The ECO macros give +138.4 ps and +77.5 ps at
 SS, hold +11.6 ps and +10.4 ps at FF. The pairs stand on the same three ``tool:`` items with
 the same figures as before (for ``milkweed_dof_pair``, output setup -78.6 ps at SS over 203
 endpoints, hold -222.7 ps at SS and -154.2 ps at FF over 377, and 819 nets without parasitics), so
 the rows of ``tb/pending`` still hold. Their flat timing in ``make pair-timing`` is unchanged: setup
-+122.9 ps at SS and hold +9.6 ps at FF for the 1.0 GHz pair and its ECO pair, and +69.2 ps and +9.9 ps for the 1.2 GHz pair and its ECO pair, with the models within 1.05 ps of flat timing.
++122.9 ps at SS and hold +9.6 ps at FF for the 1.0 GHz pair and its ECO pair, and +69.2 ps and
++9.9 ps for the 1.2 GHz pair and its ECO pair, with the models within 1.05 ps of flat timing.
 
-The own checks pass on every released grade, with the figures of release 1.2: scan shift through 17
-chains, the four-state reset, the floorplan, the pin order, the clock tree, the fanout of the untimed
+The own checks pass on every released grade: scan shift through 17 chains, the four-state reset, the floorplan, the pin order, the clock tree, the fanout of the untimed
 nets, the team's equivalence check of each final netlist, the proofs of the surviving mutants, the
 ECO's 18 own mutants at 1.0 GHz and at 833 ps (all killed), and the ECO's copy proof::
 
