@@ -14,9 +14,9 @@ The picture below is the derivative's pair from this run, two abutted copies of 
 .. image:: release_1_3_lp_pair.png
    :width: 480
 
-The pairs ran without ``--record``, so sign-off's ``record`` check compared every pair figure with its
-row in ``runs/signoff.csv`` and passed. The macros ran with ``--release``, which compares as well.
-``runs/signoff.csv`` is unchanged by this run.
+The pairs ran without ``--record``, so sign-off's ``record`` check compared every pair figure with
+its row in ``runs/signoff.csv`` and passed. The macros ran with ``--release``, which compares as
+well. ``runs/signoff.csv`` is unchanged by this run.
 
 Verdicts
 --------
@@ -67,23 +67,25 @@ Released and ECO levels
 
 Every figure of the eight released levels equals release 1.2's: sign-off's ``record`` check, which
 compares each run's figures with its rows of ``runs/signoff.csv``, passed on each. The macros give
-setup +138.4 ps and +77.5 ps at SS and hold +11.6 ps and +10.4 ps at FF, and power 86.99 mW and 99.56 mW on the workload. The ECO macros give +138.4 ps and +77.5 ps at
-SS, hold +11.6 ps and +10.4 ps at FF. The pairs stand on the same three ``tool:`` items with
-the same figures as before (for ``milkweed_dof_pair``, output setup -78.6 ps at SS over 203
-endpoints, hold -222.7 ps at SS and -154.2 ps at FF over 377, and 819 nets without parasitics), so
-the rows of ``tb/pending`` still hold. Their flat timing in ``make pair-timing`` is unchanged: setup
-+122.9 ps at SS and hold +9.6 ps at FF for the 1.0 GHz pair and its ECO pair, and +69.2 ps and
-+9.9 ps for the 1.2 GHz pair and its ECO pair, with the models within 1.05 ps of flat timing.
+setup +138.4 ps and +77.5 ps at SS and hold +11.6 ps and +10.4 ps at FF, and power 86.99 mW and
+99.56 mW on the workload. The ECO macros give +138.4 ps and +77.5 ps at SS, hold +11.6 ps and +10.4
+ps at FF. The pairs stand on the same three ``tool:`` items with the same figures as before (for
+``milkweed_dof_pair``, output setup -78.6 ps at SS over 203 endpoints, hold -222.7 ps at SS and
+-154.2 ps at FF over 377, and 819 nets without parasitics), so the rows of ``tb/pending`` still
+hold. Their flat timing in ``make pair-timing`` is unchanged: setup +122.9 ps at SS and hold +9.6 ps
+at FF for the 1.0 GHz pair and its ECO pair, and +69.2 ps and +9.9 ps for the 1.2 GHz pair and its
+ECO pair, with the models within 1.05 ps of flat timing.
 
-The own checks pass on every released grade: scan shift through 17 chains, the four-state reset, the floorplan, the pin order, the clock tree, the fanout of the untimed
-nets, the team's equivalence check of each final netlist, the proofs of the surviving mutants, the
-ECO's 18 own mutants at 1.0 GHz and at 833 ps (all killed), and the ECO's copy proof::
+The own checks pass on every released grade: scan shift through 17 chains, the four-state reset, the
+floorplan, the pin order, the clock tree, the fanout of the untimed nets, the team's equivalence
+check of each final netlist, the proofs of the surviving mutants, the ECO's 18 own mutants at 1.0
+GHz and at 833 ps (all killed), and the ECO's copy proof::
 
    eco mutants: 18 killed, 0 survived, 0 not judged, of 18
    ECO MUTANTS PASS
 
-``make released-layout`` then compared the 72 layout and view files of the eight released levels with
-``runs/released_layout.sha256``::
+``make released-layout`` then compared the 72 layout and view files of the eight released levels
+with ``runs/released_layout.sha256``::
 
    released layout and views: 72 files equal to runs/released_layout.sha256
 
@@ -91,8 +93,8 @@ Low-power derivative
 --------------------
 
 The derivative came out as in the record *Power recovery*, whose layout was built at ``4dd487a``.
-Its release run passed the ``record`` check against its rows of ``runs/signoff.csv``, with both power
-goals met: 68.43 mW on the workload (goal 70.0 mW) and 24.82 mW in the standard cells (goal
+Its release run passed the ``record`` check against its rows of ``runs/signoff.csv``, with both
+power goals met: 68.43 mW on the workload (goal 70.0 mW) and 24.82 mW in the standard cells (goal
 25.3 mW). Setup is +50.0 ps at SS (+713.7 ps in shift) and hold +8.8 ps at FF. Sign-off's mutants
 check catches 30 of 30 and 16 of 20 control mutants, with the survivors listed in the README.
 
