@@ -160,8 +160,12 @@ ran once in the development build folder:
 proof is part of ``eco-proofs`` from ``ab6aabf`` on, so the next ``make signoff`` runs both.
 ``lp-proofs`` is not part of ``make signoff``.
 
+Continuous integration (``.ci/run`` in a fresh clone with an empty HOME) passed 15 of 15 steps at
+``702af03`` in 20 min 47 s, 47 s over the aim of 20 minutes, with the clock gate check in the
+derivative's group.
+
 Not run
 -------
 
-DRC with further seeds on any layout of this run (each default draw of 136 windows passed). CI ran
-after the record, see the README.
+DRC with further seeds on any layout of this run (each default draw of 136 windows passed). The
+proof of the ``select_tail`` mutant at the input of SRAM 5 stays undecided and is not claimed.
