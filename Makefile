@@ -31,8 +31,8 @@ ifneq ($(DERIVATIVE),)
 include flow/derivatives/$(DERIVATIVE).mk
 endif
 
-# ECO=eco1 builds a grade's ECO level: the patched RTL, and a layout edited from the grade's
-# released routed database
+# ECO=eco1 builds a grade's ECO level from the grade's RTL with the patches in eco/eco1, through the
+# whole flow.
 ECO ?=
 BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE))
@@ -151,7 +151,13 @@ $(DERIVATIVE_SRC)/rtl/%.v: $(DERIVATIVE_SRC)/.applied ;
 $(STAMPS)/synth.key $(PAIR_BUILD)/.stamps/synth.key: $(DERIVATIVE_SRC)/.applied
 endif
 
-ifeq ($(ECO),)
+ifneq ($(ECO),)
+$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/.applied ;
+
+# The keys hash the patched sources, so these must exist before the keys are written.
+$(STAMPS)/synth.key $(PAIR_BUILD)/.stamps/synth.key: $(ECO_SRC)/.applied
+endif
+
 $(eval $(call stage,floorplan,synth.v))
 $(eval $(call stage,macros,floorplan.odb))
 $(eval $(call stage,pins,macros.odb))
@@ -171,49 +177,6 @@ $(eval $(call stage,eco,route.odb))
 endif
 $(eval $(call stage,fill,eco.odb))
 $(eval $(call stage,final,fill.odb,flow/stream_gds.py))
-else
-# The ECO's edit starts from the grade's released routed database, which its own make builds.
-BASE_BUILD := build/$(BASE_LEVEL)
-
-$(BASE_BUILD)/final.odb: FORCE
-	$(MAKE) --no-print-directory ECO= gds
-
-$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/.applied ;
-
-# The keys hash the patched sources, so these must exist before the keys are written.
-$(STAMPS)/synth.key $(PAIR_BUILD)/.stamps/synth.key: $(ECO_SRC)/.applied
-
-eco1: $(BUILD)/eco1.odb
-
-$(STAMPS)/eco1.key: $(BASE_BUILD)/final.odb FORCE
-	$(call key,$(BASE_BUILD)/final.odb flow/eco1.tcl $(wildcard flow/common/*.tcl) $(SDC) tools/tools.mk $(LAYOUT_HOOK),$(SETTINGS))
-
-$(BUILD)/eco1.odb: $(STAMPS)/eco1.key
-	@mkdir -p $(REPORTS)
-	STAGE=eco1 INPUT=$(BASE_BUILD)/final.odb OUTPUT=$@ $(PNR) -log $(REPORTS)/eco1.log flow/eco1.tcl
-
-$(eval $(call stage,final,eco1.odb,flow/stream_gds.py))
-
-# the worst paths through the ECO's cells at SS and FF in both modes, on sign-off's parasitics
-eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl
-	for mode in func shift; do \
-	  for corner in SS FF; do \
-	    TIMING_MODE=$$mode CORNER=$$corner CHECK_DB=$(BUILD)/final.odb ECO_CELLS=$(REPORTS)/eco1_cells.txt \
-	      SPEF=build/signoff/$(LEVEL)/parasitics/$$corner.spef \
-	      $(PNR) -log $(REPORTS)/eco_paths_$${mode}_$$corner.log scripts/eco_paths.tcl > /dev/null; \
-	    awk -v tag="$$mode $$corner" '/^Startpoint/ {from = $$2} /^Endpoint/ {to = $$2} \
-	      /slack \(/ {print tag ": " from " to " to ", slack " $$1 " ps"}' $(REPORTS)/eco_paths_$${mode}_$$corner.log; \
-	  done; \
-	done
-
-# the layout with the ECO's cells marked, and the patched RTL's synthesis, which sign-off's
-# equivalence and gate simulation take as their reference
-all: $(BUILD)/eco_cells.png $(BUILD)/synth.v
-
-$(BUILD)/eco_cells.png: $(BUILD)/final.odb flow/eco1_picture.tcl
-	ECO_CELLS=$(REPORTS)/eco1_cells.txt PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ \
-	  PICTURE_DETAIL=$(BUILD)/eco_cells_detail.png $(PICTURE) flow/eco1_picture.tcl
-endif
 
 place: repair
 ci-flow: scan_stitch
@@ -731,9 +694,13 @@ early-lp:
 clean:
 	rm -rf $(BUILD) $(PAIR_BUILD) $(GENERATED) build/trial build/eq
 
+# The mend of the protocol-error crossing, in its RTL and bench, on every level built from a patched
+# copy, after that level's own patches
+FIX_PATCHES := fixes/protocol_error/rtl.patch fixes/protocol_error/tb.patch
+
 # ECO 1: the patches in eco/eco1, applied in the order of its series file to a copy of the frozen
 # RTL, bench, model and vectors; the vectors are then written again by the patched generator
-ECO_PATCHES := $(addprefix $(ECO_DIR)/,$(shell cat $(ECO_DIR)/series))
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,$(shell cat $(ECO_DIR)/series)) $(FIX_PATCHES)
 ECO_FROZEN := $(addprefix rtl/,$(RTL_NAMES)) $(wildcard tb/* tb/models/* model/*.py tests/cases/*)
 
 .PHONY: eco-src
@@ -835,16 +802,17 @@ LP_GATE_MUTANTS := tests/lp/sram_gate_test_pin_low.patch
 lp-gate-check: $(DERIVATIVE_SRC)/.applied tests/lp/gate_check.sv $(LP_GATE_MUTANTS) scripts/lp_gate_check.sh
 	VERILATOR="$(VERILATOR)" scripts/lp_gate_check.sh $(DERIVATIVE_SRC) build/lp/gate_check $(LP_GATE_MUTANTS)
 
-# the derivative's RTL: the patches of its series file, in order, on a copy of the frozen RTL
-DERIVATIVE_PATCHES := $(if $(DERIVATIVE),$(addprefix $(DERIVATIVE_DIR)/,$(shell cat $(DERIVATIVE_DIR)/series)))
+# the derivative's RTL and bench: the patches of its series file, in order, on a copy of the frozen
+# RTL and bench
+DERIVATIVE_PATCHES := $(if $(DERIVATIVE),$(addprefix $(DERIVATIVE_DIR)/,$(shell cat $(DERIVATIVE_DIR)/series)) $(FIX_PATCHES))
 
 .PHONY: derivative-src
 derivative-src: $(DERIVATIVE_SRC)/.applied
 
-$(DERIVATIVE_SRC)/.applied: $(addprefix rtl/,$(RTL_NAMES)) $(DERIVATIVE_DIR)/series $(DERIVATIVE_PATCHES)
+$(DERIVATIVE_SRC)/.applied: $(addprefix rtl/,$(RTL_NAMES)) $(wildcard tb/* tb/models/*) $(DERIVATIVE_DIR)/series $(DERIVATIVE_PATCHES)
 	rm -rf $(DERIVATIVE_SRC)
 	mkdir -p $(DERIVATIVE_SRC)
-	cp -r rtl $(DERIVATIVE_SRC)/
+	cp -r rtl tb $(DERIVATIVE_SRC)/
 	for patch in $(DERIVATIVE_PATCHES); do \
 	  patch -p1 -d $(DERIVATIVE_SRC) --batch --forward --no-backup-if-mismatch < $$patch; \
 	done

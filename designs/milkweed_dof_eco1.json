@@ -66,7 +66,9 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=classify"
+      "+test=classify",
+      "+test=error_w1c",
+      "+test=error_ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,9 @@
       "+test=east_reset",
       "+test=filters_west",
       "+test=filters_east",
-      "+test=one_sided"
+      "+test=one_sided",
+      "+test=error_w1c",
+      "+test=error_ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

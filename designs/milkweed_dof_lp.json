@@ -45,9 +45,9 @@
   "bench": {
     "top": "milkweed_dof_tb",
     "files": [
-      "tb/models/fakeram7_256x256.v",
-      "tb/models/ICGx1_ASAP7_75t_L.v",
-      "tb/milkweed_dof_tb.sv"
+      "build/lp/src/tb/models/fakeram7_256x256.v",
+      "build/lp/src/tb/models/ICGx1_ASAP7_75t_L.v",
+      "build/lp/src/tb/milkweed_dof_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -66,7 +66,9 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=classify"
+      "+test=classify",
+      "+test=error_w1c",
+      "+test=error_ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

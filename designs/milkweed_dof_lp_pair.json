@@ -51,9 +51,9 @@
   "bench": {
     "top": "milkweed_dof_pair_tb",
     "files": [
-      "tb/models/fakeram7_256x256.v",
-      "tb/models/ICGx1_ASAP7_75t_L.v",
-      "tb/milkweed_dof_pair_tb.sv"
+      "build/lp/src/tb/models/fakeram7_256x256.v",
+      "build/lp/src/tb/models/ICGx1_ASAP7_75t_L.v",
+      "build/lp/src/tb/milkweed_dof_pair_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,7 +65,9 @@
       "+test=west_reset",
       "+test=east_reset",
       "+test=filters_west",
-      "+test=filters_east"
+      "+test=filters_east",
+      "+test=error_w1c",
+      "+test=error_ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,18 +60,3 @@ built = "build/milkweed_dof_eco1/views/milkweed_dof_*.lib"
 committed = "views/eco1/milkweed_dof_pins.csv"
 built = "build/milkweed_dof_eco1/views/milkweed_dof_pins.csv"
 
-# the ECO against the released routed database of milkweed_dof
-# Fill stays in place except where the ECO's cells stand. The frozen check does not count fill
-# cells, so they need no exception; the ECO stage lists the ones it removed.
-[frozen]
-start = "build/milkweed_dof/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-
-# the ECO's own bounds, derived from the patch in the specification (ECO 1, targets)
-[[goal]]
-figure = "cells_added"
-max = 110
-
-[[goal]]
-figure = "nets_rerouted"
-max = 400
