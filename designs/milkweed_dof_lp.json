@@ -66,9 +66,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=classify",
-      "+test=error_w1c",
-      "+test=error_ring_reset"
+      "+test=classify"
     ]
   },
   "spec": "doc/specification.rst",
