@@ -639,7 +639,7 @@ early-grades:
 
 # The ECO levels in continuous integration: the bench, coverage and mutants of the patched copies
 # (the 1.2 GHz level runs its bench alone, as the grades do), and an early run of each ECO level on
-# the patched RTL's synthesized netlist, since CI does not route the released base. The 1.0 GHz
+# the patched RTL's synthesized netlist, since CI does not lay the ECO levels out. The 1.0 GHz
 # macro and pair run side by side.
 ECO_LEVELS := $(DESIGN)_eco1 $(addprefix $(DESIGN)_,$(addsuffix _eco1,$(SIGNOFF_GRADES)))
 
