@@ -465,7 +465,7 @@ power-window: $(RTL) tests/power/workload_window.sv scripts/check_window.py
 SIGNOFF_GRADES := 1200mhz
 OWN_CHECKS := scan-shift xprop slvt clock-tree check-floorplan pin-order pair-timing $(if $(ECO)$(DERIVATIVE),,proofs) \
   fanout-check pair-fanout-check eq-final \
-  $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants $(if $(GRADE),,eco-proofs)) \
+  $(if $(GRADE)$(ECO)$(DERIVATIVE),pin-order-release) $(if $(ECO),eco-mutants fix-mutants $(if $(GRADE),,eco-proofs)) \
   $(if $(DERIVATIVE),power-window sram-paths lp-select-check lp-gate-check)
 SIGNOFF_FAILED := build/signoff/failed.txt
 
@@ -727,6 +727,14 @@ ECO_DESIGN := designs/$(BASE_LEVEL)_eco1.json
 .PHONY: eco-mutants
 eco-mutants: $(ECO_SRC)/.applied $(ECO_DESIGN) $(ECO_MUTANTS) scripts/eco_mutants.sh
 	scripts/eco_mutants.sh $(ECO_DESIGN) $(ECO_MUTANTS)
+
+# The mutants of the protocol-error mend, run as the ECO's own are, through every run of the grade's
+# ECO bench. The derivative carries the same patch and is not run again.
+FIX_MUTANTS := $(sort $(wildcard fixes/protocol_error/mutants/*.patch))
+
+.PHONY: fix-mutants
+fix-mutants: $(ECO_SRC)/.applied $(ECO_DESIGN) $(FIX_MUTANTS) scripts/eco_mutants.sh
+	scripts/eco_mutants.sh $(ECO_DESIGN) $(FIX_MUTANTS)
 
 # proofs of the ECO 1 survivors on the patched sources: copy_above_only in the crossing, then
 # distance in the input stage (the pair's survivor), three tasks at a time
