@@ -44,9 +44,11 @@ ECO 1 (release 1.2)
 -------------------
 
 Release 1.2 adds the setting ``above_only`` (CONTROL bit 1) and the read-only REVISION register
-(0x06, reads 0x01) to both grades, as a functional ECO on their released routed databases. With
-``above_only`` set, only pixels whose depth is at or above the focus are blurred. The levels of
-releases 1.0 and 1.1 stay available and unchanged.
+(0x06, reads 0x01) to both grades. With ``above_only`` set, only pixels whose depth is at or above the
+focus are blurred. The ECO levels also carry the mended protocol-error crossing, with which ``STATUS``
+bit 1 is set again after a W1C or a ring reset while errors go on (*milkweed-dof interface*, section
+Protocol errors), and are laid out from their own RTL. The levels of releases 1.0 and 1.1 stay
+available and unchanged, without either.
 
 =====================================  ============================  ====================================
 Item                                   1.0 GHz                       1.2 GHz
@@ -64,28 +66,29 @@ macro, on which the bit reads 0 and does nothing. Bit 1 is committed and transfe
 settings, so it takes effect at the next frame start after its commit, or at once in the answer after
 a compute reset.
 
-For the integrator, the ECO keeps the outline, the pins, the pin order, the routing and supply
+For the integrator, the ECO macro keeps the outline, the pins, the pin order, the routing and supply
 layers, the power grid and the SRAM placement. Its LEF abstract and pin-order file equal release 1.0's
-line for line after the title. No start cell of the released layout moved, changed size or was
-removed, so the ECO macro drops into the same row. Take the Liberty models, netlists, parasitics, GDS
-and RTL from the ECO's own hand-off set, because the timing arcs, the routed netlist and the RTL
-changed. The title lines and library names carry the level's name (``milkweed_dof_eco1_ss``, for
+line for line after the title, so it drops into the same row. Take the Liberty models, netlists,
+parasitics, GDS and RTL from the ECO's own hand-off set, because its layout, timing arcs and RTL are
+its own. The title lines and library names carry the level's name (``milkweed_dof_eco1_ss``, for
 example), and the cell is still ``milkweed_dof``. A row takes copies of one level only.
 
-The ECO left the timing at the ports as it was. In the run *ECO 1* the setup and hold slack of both
-ECO macros at SS and FF in both modes equal the released ones within 0.3 ps, the clock insertion
-within 0.2 ps, and power within 0.1 mW. The 1.0 GHz ECO macro's ``clk`` skew is 39.4 ps at SS
-(28.3 ps released), because one new leaf of the tree arrives early. The ECO pairs time flat as the
-released pairs do (+122.9 ps setup at SS and +9.6 ps hold at FF at 1.0 GHz, +69.2 ps and +9.9 ps at
-1.2 GHz), and their models agree with flat timing within 0.70 ps and 1.04 ps.
+In the run *Protocol-error crossing* the 1.0 GHz ECO macro has +136.4 ps of setup at SS and
++11.5 ps of hold at FF, and the 1.2 GHz one +78.1 ps and +10.9 ps. The ``clk`` insertion is 252.6 ps
+and 256.8 ps at SS, with 31.9 ps and 34.7 ps of skew. The ECO pairs time flat at +120.8 ps setup at
+SS and +11.3 ps hold at FF at 1.0 GHz, and +65.8 ps and +9.0 ps at 1.2 GHz, and their models agree
+with flat timing within 0.80 ps and 0.68 ps. The row's clock balance must be taken from these
+levels' own models.
 
 Low-power derivative (release 1.3)
 ----------------------------------
 
 Release 1.3 adds ``milkweed_dof_lp``, the 1.0 GHz macro rebuilt for power with clock gates on its
 SRAMs and on registers that hold. Its function, ports, registers, pin order, outline, SRAM placement,
-supply grid and period are those of ``milkweed_dof``, and software sees no difference. It does not
-have the ECO 1 setting or the REVISION register, so REVISION reads 0 as on the released macro.
+supply grid and period are those of ``milkweed_dof``. It does not have the ECO 1 setting or the
+REVISION register, so REVISION reads 0 as on the released macro. It carries the mended protocol-error
+crossing of the ECO levels, so ``STATUS`` bit 1 is set again after a W1C or a ring reset while
+errors go on, which is the only difference that software can see.
 
 =====================================  ============================
 Item                                   Low-power derivative
@@ -103,15 +106,15 @@ models and RTL all differ from the 1.0 GHz macro's. Its LEF abstract and pin-ord
 level only, because both levels define the cell ``milkweed_dof``. The Liberty libraries carry the
 level's name (``milkweed_dof_lp_ss``, for example).
 
-On the workload of the locked testbench the derivative takes 68.43 mW against 86.99 mW, and its
-standard cells 24.82 mW against 28.31 mW. Over the full-rate part of the same run it takes 84.61 mW
-against 94.36 mW (run *Power recovery*). The SRAM figures rest on the SRAM model's clock-pin energy,
-so both totals are estimates. The hand-off models carry no power.
+On the workload of the locked testbench the derivative takes 68.58 mW against 86.99 mW, and its
+standard cells 24.98 mW against 28.31 mW. Over the full-rate part of the same run it takes 84.99 mW
+against 94.36 mW (runs *Protocol-error crossing* and *Power recovery*). The SRAM figures rest on the
+SRAM model's clock-pin energy, so both totals are estimates. The hand-off models carry no power.
 
-The derivative keeps less setup margin than the released macro, +50.0 ps at SS against +138.4 ps,
-because its last stage gives slack away for power. Hold is +8.8 ps at FF (released +11.6 ps), the
-``clk`` insertion 257.9 ps and the skew 42.7 ps at SS. Its pair times flat at +50.4 ps setup at SS
-and +10.4 ps hold at FF in both modes, and its models agree with flat timing within 0.71 ps.
+The derivative keeps less setup margin than the released macro, +102.1 ps at SS against +138.4 ps,
+because its last stage gives slack away for power. Hold is +9.8 ps at FF (released +11.6 ps), the
+``clk`` insertion 256.0 ps and the skew 32.7 ps at SS. Its pair times flat at +84.0 ps setup at SS
+and +10.5 ps hold at FF, and its models agree with flat timing within 0.72 ps.
 
 Placement and orientation
 -------------------------
@@ -199,6 +202,9 @@ Clocks
      - 100 MHz
      - 100 MHz
      - both clocks, with ``scan_en`` high
+
+Both clocks must run while a reset is asserted. Outside reset either clock may stop. The crossing
+between them waits for it, and a protocol error detected while ``ring_clk`` is stopped can be lost.
 
 The row is balanced against the insertion delay that the Liberty models give from the clock pin to
 the registers (``min_clock_tree_path`` and ``max_clock_tree_path``). The table gives the rising edge

@@ -7,9 +7,9 @@ sampled on the rising edge of its clock. The tables give the sizes for ``RMAX`` 
 maximum radius. The design, its arithmetic and its sizes are in *milkweed-dof specification*.
 
 The low-power derivative ``milkweed_dof_lp`` has exactly the ports, registers, timing of transfers
-and outcomes of every request of the 1.0 GHz macro of release 1.0, and this document holds for it
-unchanged. Software cannot tell the two apart. It does not have the ECO 1 setting ``above_only`` or the
-REVISION register.
+and outcomes of every request of the 1.0 GHz macro, and this document holds for it unchanged. It does
+not have the ECO 1 setting ``above_only`` or the REVISION register. Like the ECO 1 levels, and unlike
+the levels of release 1.1, it carries protocol errors as described under Protocol errors.
 
 Ports of milkweed_dof
 ---------------------
@@ -89,7 +89,11 @@ The output stripe is W - 2 x RMAX columns by L lines, the input's centre columns
 output pixel. The filter takes rows beyond the stripe's top and bottom as copies of the edge rows.
 
 After ``pix_in_eos`` is accepted, the engine produces the last min(L, RMAX) output lines from stored
-rows while ``pix_in_ready`` stays low. It then waits for the next ``pix_in_sos``.
+rows while ``pix_in_ready`` stays low. It then waits for the next ``pix_in_sos``. The drain has
+min(L, RMAX) x (W - 2 x RMAX) slots of three cycles each, and the next ``pix_in_sos`` is accepted at the
+earliest 3 x min(L, RMAX) x (W - 2 x RMAX) + 4 cycles after the ``pix_in_eos`` transfer. At
+W = 2 x RMAX + 1 each drain line is a single slot of six cycles, so the earliest is
+6 x min(L, RMAX) + 4 cycles after it.
 
 The output FIFO holds D = 9 pixels (see *milkweed-dof specification*, Sizes and margins) under a
 credit counter that starts at D. Every slot that will produce an output pixel takes a credit when it starts,
@@ -127,7 +131,8 @@ Each case below sets the sticky protocol-error flag (``STATUS`` bit 1), except t
    * - Pixel without ``pix_in_sos`` after a compute reset, before the first ``pix_in_sos``
      - Discarded. Not an error.
    * - ``pix_in_sof`` without ``pix_in_sos``
-     - Treated as a pixel without ``pix_in_sos``. Inside a stripe ``pix_in_sof`` is ignored.
+     - Treated as a pixel without ``pix_in_sos``. Inside a stripe ``pix_in_sof`` is ignored. Sets the
+       flag, except after a compute reset before the first ``pix_in_sos``.
    * - ``pix_in_sos`` inside an open stripe
      - Both start markers are ignored. The pixel belongs to the open stripe and no settings are
        applied.
@@ -138,12 +143,26 @@ Each case below sets the sticky protocol-error flag (``STATUS`` bit 1), except t
        short line also carried ``pix_in_eos``, nothing more happens.
    * - ``pix_in_eol`` on a later line at a column other than W - 1, or missing at W - 1
      - The line ends by count.
-   * - ``pix_in_eos`` on a pixel that does not end a line by count
+   * - ``pix_in_eos`` on a pixel that does not end a line (the first line ends at ``pix_in_eol`` or
+       at its 256th pixel, later lines by count)
      - Ignored. The stripe stays open.
 
-A protocol error reaches ``STATUS`` within five ``ring_clk`` periods. An error detected less than
-31 ``clk`` cycles before a compute reset asserts can be lost, because the reset clears the stretched
-level that carries it. An error that arrives while the ring domain is in reset is not flagged.
+A protocol error reaches ``STATUS`` within five ``ring_clk`` periods, also when errors keep arriving
+after a W1C of bit 1 or after a ring reset. The ring domain is in reset until its synchronized reset is
+released, at most two ``ring_clk`` cycles after ``ring_rst_n`` rises. An error that arrives while the
+ring domain is in reset is not flagged, except that one detected less than five ``ring_clk`` periods
+before the domain leaves reset can be. An error detected less than five ``ring_clk`` periods before a
+W1C of bit 1 can set the flag again after the W1C. An error detected less than 22 ``clk`` cycles before
+a compute reset asserts can be lost, because the reset clears the pulse that carries it or the error
+that waits for one. A compute reset never sets the flag. The crossing is described in *milkweed-dof
+specification*, section Crossings.
+
+On the levels of release 1.1 (``milkweed_dof``, ``milkweed_dof_1200mhz`` and their pairs) the
+compute side carries errors as one level, held high until 31 ``clk`` cycles after the latest error,
+and the flag is set only when that level rises. Errors less than 31 ``clk`` cycles apart therefore
+set the flag once. After a W1C of bit 1, or after a ring reset, bit 1 stays clear while they go on,
+and is set again only by an error that follows a pause of at least 31 ``clk`` cycles. There an error
+detected less than 31 ``clk`` cycles before a compute reset asserts can be lost.
 
 Pass-through bus
 ----------------
@@ -193,7 +212,7 @@ Address  Name        Access      Reset       Content
 0x03     CONTROL     RW, staged  0x00        bit 0 bypass (every bin 0), bit 1 above_only (ECO 1 levels,
                                              bin 0 for depth < focus), bits 7:2 read 0
 0x04     COMMIT      WO          \-          a write with bit 0 set commits the staged set, reads 0
-0x05     STATUS      RO, W1C     0x00        bit 0 commit pending (RO), bit 1 protocol error (W1C),
+0x05     STATUS      RO, W1C     0x00        bit 0 transfer pending (RO), bit 1 protocol error (W1C),
                                              bit 2 framing error (W1C), bits 7:3 read 0
 0x06     REVISION    RO          0x01        ECO 1 levels only; the released levels read 0 here
 =======  ==========  ==========  ==========  ===========================================================
@@ -212,8 +231,9 @@ Commit and settings
 
 A commit copies the staged set into the committed set at once, so the newest commit wins, and marks it
 for transfer. The committed set crosses to ``clk`` into the holding set (see Configuration crossing).
-``STATUS`` bit 0 is high from the commit until the handshake that carries the set has finished, and
-the set is then in the compute domain.
+``STATUS`` bit 0 (transfer pending) is high from a commit, and from the launch of the answer after a
+compute reset, until the handshake that carries the set has finished, and the set is then in the
+compute domain.
 
 The engine filters with its active set. A holding set that has arrived is pending until a pixel with
 ``pix_in_sos`` and ``pix_in_sof`` is accepted, and becomes active before that pixel's bin is computed.
@@ -251,9 +271,12 @@ Resets
 ------
 
 Both resets are active low and synchronized in their own domain for assertion and release. Clocks must
-run during reset. While the compute domain is in reset, ``pix_in_ready`` and ``pix_out_valid`` are low.
-While the ring domain is in reset, ``ring_out_valid`` is low and the node ignores ``ring_in_valid`` and
-``ring_in_data``.
+run during reset. Outside reset either clock may stop. The crossing waits for it, and a protocol error
+detected while ``ring_clk`` is stopped can be lost. While the compute domain is in reset,
+``pix_in_ready`` and ``pix_out_valid`` are low. Until the synchronized reset acts, up to three ``clk``
+edges after ``rst_n`` falls, the pixel ports still transfer. A pixel accepted then is lost with the
+pipeline, and an output pixel taken then is valid. While the ring domain is in reset,
+``ring_out_valid`` is low and the node ignores ``ring_in_valid`` and ``ring_in_data``.
 
 A compute reset alone clears the pipeline, the FIFO and its contents, the credits and the stripe state.
 Need is low during the reset. After release need rises once the handshake is quiet, the ring answers with the newest committed set
@@ -263,7 +286,7 @@ Need is low during the reset. After release need rises once the handshake is qui
 its registers and the bus keep running.
 
 A ring reset alone returns the ring registers, the staged and committed sets, the waiting commit, the
-commit-pending state and both error flags to their reset values. The transfer register keeps its
+transfer-pending state and both error flags to their reset values. The transfer register keeps its
 value. The compute side keeps its active and holding sets and goes on filtering. After release the ring
 side waits for the synchronized acknowledge to be low before it launches anything. If the compute side
 still needs a set, the answer carries the reset values.
@@ -320,19 +343,23 @@ the ring logic is held in reset for at least three ``ring_clk`` cycles and the c
 reset, are flushed within two cycles of their clock. Need is held low through the compute reset, so the
 ring side sees it low through its two-stage synchronizer, which takes at most three ``ring_clk``
 periods, and can answer the next request. A shorter compute reset could leave an answer marked as given
-and the compute side waiting for it without end.
+and the compute side waiting for it without end. A reset may be asserted again at any time after its
+release.
 
 First cycle after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` is released, ``pix_in_ready`` and ``pix_out_valid`` are low in the first ``clk`` cycle
-and ``pix_in_ready`` stays low until the answer is active, a few ``ring_clk`` periods later. A pixel
-offered in the first cycle is not accepted. The ring is unaffected and handles a packet in any cycle.
+and ``pix_in_ready`` stays low until the answer is active. Counted from the later release of the two
+resets, ``pix_in_ready`` rises at most 12 ``ring_clk`` periods after release, and at most 6 when no
+transfer is in flight (*milkweed-dof specification*, section Crossings). A pixel offered in the first
+cycle is not accepted. The ring is unaffected and handles a packet in any cycle.
 
 After ``ring_rst_n`` is released, ``ring_out_valid`` is low in the first ``ring_clk`` cycle. The node
-decodes nothing until it has seen ``ring_in_valid`` low for one cycle, and the next valid byte is then a
-header. A packet whose bytes are already arriving in the first cycle after release is ignored and not
-forwarded, and sets no flag. The registers read their reset values. The pixel ports are unaffected.
+ignores the ring inputs in the first two ``ring_clk`` cycles after release, and then decodes nothing
+until it has seen ``ring_in_valid`` low for one cycle. The next valid byte is then a header. A packet
+whose bytes are already arriving when the node starts to look is ignored and not forwarded, and sets no
+flag. The registers read their reset values. The pixel ports are unaffected.
 
 Requests that meet
 ------------------

@@ -293,10 +293,11 @@ average at full rate, not a rule of the port.
 Throughput
 ~~~~~~~~~~
 
-A stripe of W columns and L lines takes W x L input slots and min(L, RMAX) x (W - 2 x RMAX) drain slots,
-three cycles each. The 1920 x 1080 depth-of-field plane of a 4K120 stream needs eight stripes (seven of
-246 output columns and one of 198), which is 2,000 x 1,080 + 5 x 1,920 = 2,169,600 slots per frame. At
-120 frames per second that is 260 million slots per second, 78% of the engine's 333 million.
+A stripe of W columns and L lines takes W x L input slots and min(L, RMAX) x (W - 2 x RMAX) drain
+slots, three cycles each. At W = 2 x RMAX + 1 each drain line is a single slot that takes six cycles.
+The 1920 x 1080 depth-of-field plane of a 4K120 stream needs eight stripes (seven of 246 output
+columns and one of 198), which is 2,000 x 1,080 + 5 x 1,920 = 2,169,600 slots per frame. At 120 frames
+per second that is 260 million slots per second, 78% of the engine's 333 million.
 
 Floorplan
 ---------
@@ -417,6 +418,40 @@ held stable while the request is high. The transfer register is loaded one ``rin
 the request rises. The crossing paths are bounded with ``set_max_delay`` at one ``clk`` period
 (1,000 ps, or 833 ps in the speed grade), so the transfer bits settle long before the compute side copies them.
 
+On the ECO 1 levels and the low-power derivative, protocol errors cross as pulses of the error level
+(``fixes/protocol_error/rtl.patch``), 14 ``clk`` cycles high with gaps of at least 14 low, so one
+pulse and its gap take 28 cycles. The ring side flags each rise of the synchronized level. Both levels
+last longer than a ``ring_clk`` period at either grade (14 ns, or 11.7 ns at 1.2 GHz), so the first
+stage samples each of them at least once and no rise is lost. From a rise of the level the flag is set
+within three ``ring_clk`` edges, and within four when the first stage resolves late, so within 40 ns.
+An error detected while the pulse counter is idle starts a pulse one cycle later. An error detected in
+the first 20 cycles of a pulse and its gap is carried by that pulse, whose rise is flagged at least 20
+ns after it, so after the error. An error in the last 8 cycles waits for the next pulse, at most 8
+cycles, which bounds every error's path to the flag at 1 + 8 + 40 = 49 ns at 1.0 GHz (47.5 ns at 1.2
+GHz), within five ``ring_clk`` periods. A W1C of ``STATUS`` bit 1 can clear the flag only at least 30
+ns after the rise that set it, when that pulse and its gap are over, so an error after the W1C starts
+a pulse of its own. A rise absorbed by a ring reset reached the edge detector no later than the last
+edge in reset, at least 20 ns after it rose, so an error after the domain leaves reset starts its own
+pulse or waits at most 8 cycles for one. A compute reset clears the counter, the level and a waiting
+error, which can lose an error detected up to 8 + 14 = 22 cycles before it, and only ever lowers the
+level, so it never sets the flag.
+
+After a compute reset the set arrives as the answer, and ``pix_in_ready`` rises once it is active.
+Times below count from the later release of the two resets and allow each synchronizer one late
+resolution. With no transfer in flight, need rises at most four ``clk`` cycles after the release of
+``rst_n``, three for the reset synchronizer and one to load. The ring side sees it within three
+``ring_clk`` edges, launches the answer on the next edge and raises the request on the one after, at
+most 50 ns after need rose. The compute side sees the request within three ``clk`` cycles, copies the
+set and acknowledges in the next, and ``pix_in_ready`` rises two cycles later. The total of 50 ns and
+10 ``clk`` cycles is at most 6 ``ring_clk`` periods at either grade. A transfer launched up to the
+release must first finish its four-phase handshake. Its request rises one ``ring_clk`` period after
+the launch and is copied and acknowledged within four ``clk`` cycles of the later of that rise and the
+end of the compute reset. The ring side drops the request within 40 ns of the acknowledge, the compute
+side drops the acknowledge within four cycles of that, and need rises one cycle later. Need and the low
+acknowledge then reach the ring side as above. The worst case is 100 ns and 18 ``clk`` cycles, at most
+12 ``ring_clk`` periods. After a ring reset released later, the ring side waits for the low
+acknowledge, which takes no longer.
+
 Both resets are synchronized in their own domain for assertion and release, because ASAP7 scan
 flip-flops have no asynchronous reset. Clocks must run during reset.
 
@@ -449,7 +484,8 @@ uncertainty and the derate. At 1.0 GHz the same paths have 167 ps more. The MTBF
 is exp(t_r / tau) / (T0 x f_clk x f_data). The request changes at most twice per commit, and a
 commit takes a three-byte ring packet of 30 ns, so f_data is at most 66.7 MHz. A reset input is
 taken to change at 20 MHz, as if a reset of the minimum 50 ns came every 100 ns. The ring-side rows
-use the same bounds, and f_clk / 16 for the error level, whose pulses last 31 ``clk`` cycles.
+use the same bounds, and f_clk / 14 for the error level, which changes at most once in 14 ``clk`` cycles
+(f_clk / 16 on the levels of release 1.1, whose level stays high for 31 cycles after an error).
 
 .. list-table::
    :header-rows: 1
@@ -676,11 +712,11 @@ every line after the title.
 ECO 1: one-sided blur
 ---------------------
 
-Release 1.2 adds one setting, ``above_only``, to both released grades as a functional ECO on their
-routed databases. With it set, only pixels whose depth code is at or above the focus are blurred. The
-levels ``milkweed_dof_eco1`` and ``milkweed_dof_1200mhz_eco1`` carry the change, each with its pair
-(``milkweed_dof_eco1_pair`` and ``milkweed_dof_1200mhz_eco1_pair``). The levels of releases 1.0 and
-1.1 keep their RTL, scripts and databases and do not have it.
+Release 1.2 adds one setting, ``above_only``, to both released grades. With it set, only pixels whose
+depth code is at or above the focus are blurred. The levels ``milkweed_dof_eco1`` and
+``milkweed_dof_1200mhz_eco1`` carry the change, each with its pair (``milkweed_dof_eco1_pair`` and
+``milkweed_dof_1200mhz_eco1_pair``). They also carry the protocol-error crossing of section
+Crossings. The levels of releases 1.0 and 1.1 keep their RTL, scripts and databases and have neither.
 
 Function
 ~~~~~~~~
@@ -696,72 +732,20 @@ coefficient tables and the arithmetic do not change.
 
 The RTL change stands as a patch in ``eco/eco1/rtl.patch``, together with the patches of the model,
 its vector generator and the testbench. ``make eco-src`` applies them, in the order of
-``eco/eco1/series``, to a copy of the frozen sources in ``build/eco1/src``.
+``eco/eco1/series``, to a copy of the frozen sources in ``build/eco1/src``, and then the RTL and
+testbench patches of the protocol-error crossing in ``fixes/protocol_error``.
 
 Method
 ~~~~~~
 
-The edit is written by hand in ``flow/eco1.tcl`` and starts from each grade's released routed
-database (after fill). It finds every object by name, adds six scan flip-flops (three on ``ring_clk``,
-three on ``clk``) under the names that synthesis gives these registers, and connects them as follows.
+Each ECO level is built from the patched sources through the whole flow of its grade
+(``make ECO=eco1`` and ``make GRADE=1200mhz ECO=eco1``). The floorplan keeps the outline, the pins
+and their order, the supply grid and the SRAM placement of its grade, so the level drops into the row
+of release 1.0. Synthesis, placement, the clock tree and routing are the grade's, and the level's
+timing models, netlists and parasitics are its own.
 
-* Each new register's next state is that of its ``bypass`` twin, which the patch gives the same
-  enable and reset. The twin's next-state gates that see its own bit or its source bit are copied,
-  with the ``above_only`` bits in their place, and the enable and reset terms are shared.
-* The read path ORs the new bits into the next ring byte: CONTROL bit 1 on a read of 0x03 and
-  REVISION bit 0 on a read of 0x06, where the released read mux gives 0.
-* The input stage forms depth >= focus as the carry of depth + ~focus + 1 over the registers'
-  outputs, and one gate folds ``above_only`` into the bypass term of every ``distance`` bit.
-* Each new flip-flop follows its twin in the twin's scan chain, so ring flip-flops join chain 16 and
-  compute ones a compute chain, with the chains' edge order and ends kept.
-* A new clock or scan-enable pin takes the nearest net of its twin's tree, of the same source and
-  polarity, that has fewer than 10 loads, because the fanout limit holds there too.
-
-The patched RTL is synthesized only as the reference of the equivalence checks. Fill is lifted for
-the edit and put back in its place wherever no new cell stands. Only the start cells of the fill that
-stood under new cells are removed, and the gaps around the new cells are filled anew. The new cells
-are legalized with every start cell locked. All start cells and every start net that the edit did not
-reach are held while setup and hold are repaired with buffers on the global routes (``scan_en``
-free, as in the route stage). The changed nets are then routed in detail. On the extracted wires no
-scene may end below the released database's worst slack, or below the route stage's margins of 5 ps
-setup and 10 ps hold where the release had more. Two further repair rounds on extracted wires are
-allowed before the stage fails.
-
-Targets
-~~~~~~~
-
-The targets are counted from the patch, without fill cells, and were set before the first ECO run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 14 40
-
-   * - Item
-     - Bound
-     - Derivation
-   * - Cells added by the edit
-     - 63
-     - 6 flip-flops, at most 30 copied next-state gates (5 a register), 10 read-path gates, 16
-       carry gates and the folding gate
-   * - Cells added in all
-     - 110
-     - the edit, up to 4 clock or scan-enable buffers and up to 43 repair buffers (about one for
-       each new scan hop, new path and shared net that gains a load)
-   * - Start cells moved, resized or removed
-     - 0
-     - fill under new cells aside
-   * - Nets rerouted
-     - 400
-     - about 110 new nets, about 65 start nets whose pins change, and their neighbours that the
-       router rips up
-   * - Pins, pin order, outline, supply grid and SRAM placement
-     - unchanged
-     -
-
-Each ECO level keeps the limits of the level it starts from. Its sign-off configuration checks
-``pins``, ``pin_order``, ``outline`` and ``placement`` against the start database, with the fill
-cells of the start (``FILL_*``) excepted, and holds the cells added and nets rerouted to these
-bounds.
+Each ECO level keeps the limits of the level it starts from, and its pin-order file must equal release
+1.0's in every line after the title.
 
 Low-power derivative
 --------------------
@@ -770,9 +754,10 @@ Release 1.3 adds ``milkweed_dof_lp``, a derivative of the 1.0 GHz macro that spe
 the same work. Its function, ports, pin order, outline, SRAMs, power grid and period are those of
 ``milkweed_dof``, so it drops into the same row, and every limit of ``milkweed_dof`` holds for it.
 Its pair of two abutted copies is ``milkweed_dof_lp_pair``. It does not carry ECO 1, because the
-locked testbench does not know ``above_only``. The released levels, the ECO levels included, keep
-their RTL, scripts, settings and layouts, and ``make signoff`` compares their layout and view files
-with the committed sums in ``runs/released_layout.sha256``.
+locked testbench does not know ``above_only``. It carries the protocol-error crossing of section
+Crossings. The levels of release 1.1 keep their RTL, scripts, settings and layouts, and ``make
+signoff`` compares their layout and view files with the committed sums in
+``runs/released_layout.sha256``.
 
 Targets
 ~~~~~~~
@@ -935,10 +920,11 @@ RTL and flow
 ~~~~~~~~~~~~
 
 The derivative's RTL is the patch ``derivatives/lp/rtl.patch``, which make applies, in the order of
-``derivatives/lp/series``, to a copy of the frozen RTL in ``build/lp/src`` (``make DERIVATIVE=lp
-derivative-src``). Its file list, synthesis, equivalence reference and hand-off RTL come from that
-copy. ``make DERIVATIVE=lp`` builds it with the settings of ``flow/derivatives/lp.mk`` and the stage
-scripts in ``flow/derivatives/lp``, which replace two of the released ones:
+``derivatives/lp/series``, to a copy of the frozen RTL and testbench in ``build/lp/src`` (``make
+DERIVATIVE=lp derivative-src``), followed by the RTL and testbench patches of
+``fixes/protocol_error``. Its file list, synthesis, equivalence reference and hand-off RTL come from
+that copy. ``make DERIVATIVE=lp`` builds it with the settings of ``flow/derivatives/lp.mk`` and the
+stage scripts in ``flow/derivatives/lp``, which replace two of the released ones:
 
 * ``cts.tcl`` places each clock gate at the centre of the registers that it clocks, and builds the
   tree with BUFx4f leaves and a slew aim of 60 ps at SS, within the fanout limit of 10.
@@ -1132,9 +1118,34 @@ the case extends ``test=commit_frame`` rather than adding a run.
 ``transfer_from_staged``, loads the transfer register's ``above_only`` from the staged set instead of
 the committed set. It passes every run of the ECO bench of release 1.2 and is killed only by the
 CONTROL writes of ``test=commit_frame``, by each window alone. That kill also shows that the writes land
-before the launch. In release 1.3 all 18 were killed at both periods. Known gaps of the ECO bench: the reset value of the committed and transfer copies of
+before the launch. In release 1.3.1 all 18 were killed at both periods. Known gaps of the ECO bench: the reset value of the committed and transfer copies of
 ``above_only`` cannot be seen (the reset set has strength 0), and ``>`` in place of ``>=`` in the depth
 comparison gives the same bins, so no test can tell them apart.
+
+The ECO levels and the low-power derivative also carry the bench patch of the protocol-error crossing
+(``fixes/protocol_error/tb.patch``). In the macro bench ``test=protocol`` goes on, after the locked
+protocol cases, with two bursts of 1,200 pixels without ``pix_in_sos`` after a closed stripe, one
+accepted every three cycles, each pixel a protocol error. In the first a W1C of ``STATUS`` bit 1
+comes about 30 ``ring_clk`` periods into the burst, in the second a ring reset of the minimum length,
+and twelve ``STATUS`` reads follow back to back. The bench times each read at the edge on which the
+node takes its byte 2 and the W1C at the edge on which it executes, counts from the first error
+accepted after the W1C or after the ring domain leaves reset, and fails on any read at least five
+``ring_clk`` periods later that shows bit 1 clear, and when fewer than ten of the twelve reads lie
+outside that window. The second burst also checks that errors which all arrive while the ring domain
+is in reset, ten periods and more before its release, leave the flag clear. A compute reset then
+follows, after which the flag must stay clear, also through a pixel without ``pix_in_sos`` before the
+first stripe, and be set by the first error after a stripe. The pair bench has the
+same two bursts as ``test=error_w1c`` and ``test=error_ring_reset`` into the west copy, and checks
+that the east copy's flag stays clear. Each of these runs fails on the unmended RTL and passes on the
+mended one (record *Protocol-error crossing*).
+
+``make fix-mutants`` applies four mutants of the mend (``fixes/protocol_error/mutants``) to the ECO
+copy and runs every run of the ECO bench on each. It kills the level held high through the gap, the
+pulse of three cycles and the level raised by a compute reset, and fails because ``no_waiting``
+survives: an error in the last 8 cycles of a gap is dropped instead of kept for the next pulse. In a
+dense burst the next error comes at most two cycles after the gap ends, so only an isolated error in
+that window, just after a ring reset has absorbed the pulse before it, tells the two apart, and no
+bench run reaches that phase. The survivor stands in ``tb/pending``.
 
 The ECO pairs run the pair bench of the patched copy (``build/eco1/src/tb/milkweed_dof_pair_tb.sv``),
 with the patched vectors and model. It has the five released runs, whose stripes keep ``above_only``
@@ -1162,8 +1173,9 @@ the load condition of ``active_above_only`` in ``u_pipe1``. The other control su
 and is proved to change no port (table above). The full draw catches 29 of 30 both times, and its survivor is ``tap_seen``,
 listed above.
 
-The low-power derivative runs the locked bench on its own RTL, with every run bit-exact and
-throughput 3.000 cycles per pixel, and its sign-off draw catches 30 of 30 mutants and 16 of 20 in
+The low-power derivative runs the locked bench with the protocol-error runs added
+(``fixes/protocol_error/tb.patch``) on its own RTL, with every run bit-exact and throughput 3.000
+cycles per pixel, and its sign-off draw catches 30 of 30 mutants and 16 of 20 in
 control logic. Two control survivors are those of the released RTL (``class_keep`` and the phase term
 of ``row_valid``, proved above on the released RTL, whose logic there the patch does not touch). The
 other two are new, in ``select_tail`` of the tap colour select: ``|color_select`` inverted at its
