@@ -278,3 +278,30 @@ dash means the stage was not reached. The records beside this file give the caus
      - 0
      - 0
      - 9,263.2 / 9,470.2 / 9,270.1 / 9,476.8 / 9,297.5
+   * - `Protocol-error crossing <protocol_error.rst>`_, ECO macros and derivative laid out at 1e62797, with --record
+     - 8c2131e / 7b807f9 (patch) / the derivative's patch, each with 1e62797 (mend)
+     - SIGNOFF PASS, all three
+     - +136.4 / +78.1 / +102.1
+     - 0
+     - +11.5 / +10.9 / +9.8
+     - 16 / 1 / 7 (global route)
+     - 0
+     - 9,310.7 / 9,465.4 / 9,319.0
+   * - `Protocol-error crossing <protocol_error.rst>`_, their three pairs, with --record
+     - as above
+     - SIGNOFF OPEN (three tool items each)
+     - flat +120.8 / +65.8 / +84.0
+     - 0 (flat)
+     - flat +11.3 / +9.0 / +10.5
+     - 0
+     - 0
+     - n/a
+   * - `Protocol-error crossing <protocol_error.rst>`_, the three macros at the release bars, bench of 79b4c0b
+     - as above
+     - SIGNOFF PASS (release bars), all three
+     - +136.4 / +78.1 / +102.1
+     - 0
+     - +11.5 / +10.9 / +9.8
+     - 16 / 1 / 7 (global route)
+     - 0
+     - 9,310.7 / 9,465.4 / 9,319.0
